@@ -1,0 +1,594 @@
+Sajama-RDP interface
+====================
+
+Sajama-RDP takes one 32-byte read burst per core-clock cycle for each of eight pseudo-channels from the TSV port, repairs its lanes, checks its parity, merges the core die's ECC severity into poison and error metadata, and returns it to the PHY read-return port at exactly the programmed read latency (RL) after its issue.
+This document gives what is seen at the ports and registers of ``rdp_top`` and of the channel partition ``rdp_channel``, fully enough to verify the design from it.
+
+Conventions
+-----------
+
+Cycle *n* is a period of ``core_clk``.
+An input "in cycle *n*" is sampled by the rising edge that ends cycle *n*.
+An output "in cycle *n*" changes after the rising edge that starts cycle *n* and holds until the next one.
+Pseudo-channel *p* (0 to 7) is channel *p* / 2, pseudo-channel *p* mod 2, and lives in partition ``u_channel_<p/2>``.
+Bit fields of per-pseudo-channel buses are packed by pseudo-channel: bus ``x`` of width *w* per pseudo-channel carries pseudo-channel *p* on bits ``x[w*p+w-1 : w*p]``.
+
+``ROB_DEPTH`` is the reorder depth, a parameter of ``rdp_channel`` (48 to 64, 64 as built).
+
+Top ports
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Description
+   * - ``core_clk``
+     - in
+     - 1
+     -
+     - Core clock, 1.2 GHz (0.833 ns) in ``func``, 100 MHz in ``shift``
+   * - ``core_rst_n``
+     - in
+     - 1
+     - async
+     - Core-side reset, active low, asserted asynchronously
+   * - ``tsv_lane``
+     - in
+     - 2224
+     - core
+     - 278 physical TSV lanes per pseudo-channel
+   * - ``cmd_valid``
+     - in
+     - 8
+     - core
+     - One read issue per pseudo-channel
+   * - ``cmd_sid``
+     - in
+     - 16
+     - core
+     - Stack ID of the issue, 2 bits per pseudo-channel
+   * - ``cmd_ready``
+     - out
+     - 8
+     - core
+     - The pseudo-channel accepts issues in this cycle
+   * - ``phy_valid``
+     - out
+     - 8
+     - core
+     - A burst is released in this cycle
+   * - ``phy_data``
+     - out
+     - 2048
+     - core
+     - 256 data bits per pseudo-channel
+   * - ``phy_poison``
+     - out
+     - 8
+     - core
+     - The released data must not be used
+   * - ``phy_severity``
+     - out
+     - 16
+     - core
+     - The core die's ECC severity of the burst, 2 bits per pseudo-channel
+   * - ``phy_parity_error``
+     - out
+     - 8
+     - core
+     - The burst failed its TSV parity check
+   * - ``phy_missing``
+     - out
+     - 8
+     - core
+     - No burst arrived for this read in time
+   * - ``fuse_request``
+     - out
+     - 1
+     - core
+     - Lane maps are wanted
+   * - ``fuse_valid``
+     - in
+     - 1
+     - core
+     - A map is presented
+   * - ``fuse_addr``
+     - in
+     - 3
+     - core
+     - Pseudo-channel of the map
+   * - ``fuse_map``
+     - in
+     - 54
+     - core
+     - Nine 6-bit group values, group *g* on ``fuse_map[6g+5:6g]``
+   * - ``apb_clk``
+     - in
+     - 1
+     -
+     - APB clock, 100 MHz, asynchronous to ``core_clk``
+   * - ``apb_rst_n``
+     - in
+     - 1
+     - async
+     - APB-side reset, active low, asserted asynchronously
+   * - ``apb_psel``, ``apb_penable``, ``apb_pwrite``
+     - in
+     - 1 each
+     - apb
+     - APB3 control
+   * - ``apb_paddr``
+     - in
+     - 12
+     - apb
+     - Byte address, word aligned
+   * - ``apb_pwdata``
+     - in
+     - 32
+     - apb
+     - Write data
+   * - ``apb_prdata``
+     - out
+     - 32
+     - apb
+     - Read data, zero when not in an access phase with ``apb_pready``
+   * - ``apb_pready``, ``apb_pslverr``
+     - out
+     - 1 each
+     - apb
+     - APB3 response
+   * - ``irq_error``
+     - out
+     - 1
+     - apb
+     - Error interrupt, level
+   * - ``scan_mode``
+     - in
+     - 1
+     - static
+     - Test mode: reset synchronizers are bypassed
+   * - ``scan_en``
+     - in
+     - 1
+     - static
+     - Scan shift enable
+   * - ``scan_in``
+     - in
+     - 37
+     - per chain
+     - Chains 0 to 31 in the partitions (8 each, ``core_clk``), 32 to 35 in the top (``core_clk``), 36 in the top (``apb_clk``)
+   * - ``scan_out``
+     - out
+     - 37
+     - per chain
+     - Chain outputs, low in functional mode until the chains are stitched
+
+Every ``phy_*`` data and metadata output is zero in a cycle in which its ``phy_valid`` is low.
+``scan_out`` is tied low in the RTL, and the scan stitch drives it.
+
+TSV word and lane repair
+------------------------
+
+Each pseudo-channel carries 269 functional lanes on 278 physical lanes, in nine repair groups.
+Group *g* of 0 to 7 has 33 functional lanes on the 34 physical lanes ``34g`` to ``34g+33``: functional lane *i* below 32 is data bit ``32g+i``, and functional lane 32 is parity bit *g*.
+Group 8 has 5 functional lanes on physical lanes 272 to 277: valid, severity[0], severity[1], SID[0] and SID[1], in that order.
+
+Each group has a 6-bit map value *f* that names its failed physical lane, counted from the group's first lane.
+Functional lane *i* of the group takes physical lane *i* when *i* < *f*, and physical lane *i*+1 otherwise.
+The reset value is 63, so no lane is moved and each group's last physical lane (the spare) is unused.
+
+After repair, a word whose valid lane is 0 is no burst and is ignored.
+Parity is even: a group fails when the XOR of its 32 data bits and its parity bit is 1.
+The burst's parity error is the OR of the eight group results.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Severity
+     - Meaning
+     - Poison
+   * - 0
+     - no error
+     - no
+   * - 1
+     - single-bit error corrected by the core die
+     - no
+   * - 2
+     - multi-bit error corrected by the core die
+     - no
+   * - 3
+     - uncorrectable error
+     - yes
+
+Lane-map load
+-------------
+
+``fuse_request`` rises once the core side is out of reset, and stays high until all eight maps are loaded.
+While it is high, a cycle with ``fuse_valid`` high loads ``fuse_map`` as the map of pseudo-channel ``fuse_addr``, and marks that map loaded.
+A later load of the same pseudo-channel while ``fuse_request`` is high overwrites it.
+A ``fuse_valid`` while ``fuse_request`` is low is ignored.
+A load takes effect on a whole TSV word, never on part of one.
+A core reset alone returns every map to 63 and every map to unloaded, so ``fuse_request`` rises again and the fuse controller reloads all eight.
+
+Read issue and release
+----------------------
+
+The channel command logic presents ``cmd_valid[p]`` with ``cmd_sid[2p+1:2p]`` for each read, at most one per pseudo-channel per cycle.
+An issue in a cycle in which ``cmd_ready[p]`` is low is dropped and counted in ``DROP_COUNT``.
+
+An accepted issue in cycle *c* allocates the next free slot in issue order and appends it to the queue of its SID.
+The slot is released in cycle *c* + RL exactly: ``phy_valid[p]`` is high in that cycle, and no other issue is released in it.
+Releases therefore leave in issue order, one per cycle at most, at a fixed RL.
+
+Core dies return each SID's bursts in issue order.
+A burst of SID *s* that reaches the TSV pins in cycle *a* is handled as follows, in this order:
+
+1. If the missing count of *s* is above zero, the burst is dropped and logged as ``LATE``, and the count falls by one.
+2. Otherwise, if the queue of *s* is empty, the burst is dropped and logged as ``UNEXPECTED``.
+3. Otherwise the burst claims the slot at the head of the queue, which leaves the queue.
+   If ``SID_LATENCY`` of *s* is not zero and *a* - *c_h* differs from it, where *c_h* is the issue cycle of the claimed slot, the slot is poisoned and the burst is logged as ``TIMING``.
+
+A claimed slot whose burst arrived in cycle *a* ≤ *c* + RL - 8 is released with the burst: ``phy_data`` is the repaired data, ``phy_severity`` and ``phy_parity_error`` are the burst's, ``phy_missing`` is 0, and ``phy_poison`` is 1 for a parity error, a severity of 3 or a ``TIMING`` mismatch.
+So a burst that arrives at the last moment leaves the south pins exactly 8 cycles after it reached the north pins.
+
+A slot that has no burst in time is released as missing: ``phy_data``, ``phy_severity`` and ``phy_parity_error`` are 0, and ``phy_poison`` and ``phy_missing`` are 1.
+It is logged as ``MISSING``.
+What happens to the burst and the missing count depends on when the burst arrives, relative to the release cycle *d* = *c* + RL:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Burst arrives in
+     - Slot
+     - Burst
+     - Missing count of the SID
+   * - *d* - 8 or earlier
+     - released with data
+     - claimed
+     - unchanged
+   * - *d* - 7
+     - released missing
+     - claimed, then dropped and logged ``LATE``; its data is never written
+     - unchanged
+   * - *d* - 6
+     - released missing, removed from its queue
+     - dropped and logged ``LATE``
+     - unchanged
+   * - *d* - 5 or later, or never
+     - released missing, removed from its queue
+     - dropped and logged ``LATE`` by rule 1 when it comes
+     - rises by one at the release, falls by one when the burst comes
+
+A slot that leaves its queue is never the target of a later burst, and a slot that was released is never written again until it is allocated anew.
+The filled state of a slot is cleared when the slot is allocated.
+
+A pop and an append of one SID in one cycle on a queue of one entry leave the appended slot at the head.
+A lost burst makes the later bursts of its SID claim the wrong slots.
+With ``SID_LATENCY`` programmed, every such burst is poisoned and logged ``TIMING``, so wrong data never leaves unpoisoned.
+Without it, that case is not detected.
+
+An accepted issue that finds all ``ROB_DEPTH`` slots allocated is refused: no slot is allocated, nothing is released for it, it is logged as ``REFUSED``, and hardware clears ``ENABLE`` of that pseudo-channel, so ``cmd_ready`` falls.
+
+Legal read latency
+~~~~~~~~~~~~~~~~~~
+
+RL is legal from 12 to ``ROB_DEPTH`` + 4 (68 as built).
+At one issue per cycle, a slot is allocated for at most RL - 4 cycles, so a legal RL never refuses an issue.
+``SID_LATENCY`` of a SID must be at least 2 and at most RL - 8 for its bursts to leave with data.
+The ``PC_CFG`` register takes RL values from 12 to 127: an RL above the legal range is accepted and can cause refusals.
+
+``cmd_ready``
+~~~~~~~~~~~~~
+
+``cmd_ready[p]`` is high only when all of these hold:
+
+- the core side is out of reset, and the quiet period of 128 cycles after its reset has ended;
+- the map of pseudo-channel *p* is loaded;
+- ``ENABLE`` of pseudo-channel *p* is set, and the pseudo-channel was drained (no slot allocated and no issue in flight) at some time since ``ENABLE`` was last set.
+
+So clearing ``ENABLE`` stops issues at once, while bursts are still accepted until every allocated slot is released.
+Setting ``ENABLE`` again raises ``cmd_ready`` only once that drain is complete.
+Bursts that arrive during the quiet period, or before the pseudo-channel's map is loaded, are dropped and counted in ``DROP_COUNT``, and are not logged.
+
+An issue in the first cycle in which ``cmd_ready`` is high is accepted.
+
+Error records
+-------------
+
+Each pseudo-channel offers at most one 64-bit record per cycle, which joins every event of that pseudo-channel in that cycle.
+The record enters a 4-entry FIFO of its pseudo-channel.
+A round-robin arbiter moves one record per cycle from the FIFOs into the active bank of the error log, starting its search at the pseudo-channel after the one it last served.
+A record that finds its FIFO full, or reaches the arbiter while the active bank is full, is dropped and counted in ``LOG_DROPS``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 63:48
+     - ``time``
+     - Low 16 bits of a core-cycle counter, cleared by core reset, taken as the record is formed; non-decreasing within a bank and within 16 cycles of the events' pin cycles
+   * - 47:45
+     - ``pc``
+     - Pseudo-channel
+   * - 44
+     - ``REFUSED``
+     - An issue was refused
+   * - 43
+     - ``MISSING``
+     - A slot was released missing
+   * - 42
+     - ``UNEXPECTED``
+     - A burst was dropped with an empty queue
+   * - 41
+     - ``LATE``
+     - A burst was dropped as late
+   * - 40
+     - ``TIMING``
+     - A claimed burst missed ``SID_LATENCY``
+   * - 39
+     - ``SEVERITY``
+     - A claimed burst had a severity above 0
+   * - 38
+     - ``PARITY``
+     - A claimed burst failed parity
+   * - 37:32
+     - ``release_slot``
+     - Slot of the ``MISSING`` release, else 0
+   * - 31:26
+     - ``burst_slot``
+     - Slot claimed by the burst of a ``TIMING``, ``SEVERITY`` or ``PARITY`` event, else 0
+   * - 25:24
+     - ``burst_sid``
+     - SID of the burst of a ``LATE``, ``UNEXPECTED``, ``TIMING``, ``SEVERITY`` or ``PARITY`` event, else 0
+   * - 23:22
+     - ``severity``
+     - Severity of the burst of a ``SEVERITY`` event, else 0
+   * - 21:14
+     - ``parity_groups``
+     - Failing parity groups of a ``PARITY`` event, else 0
+   * - 13:12
+     - ``refused_sid``
+     - SID of the ``REFUSED`` issue, else 0
+   * - 11:0
+     -
+     - Zero
+
+A record for a burst dropped as ``LATE`` at *d* - 7 (a claim whose write is cancelled) carries ``LATE`` alone for that burst.
+
+The error log is two banks of 256 records.
+Hardware writes records into the active bank at increasing addresses from 0.
+Firmware reads the other bank, and swaps the banks by writing ``LOG_CTRL.SWAP``.
+The swap takes effect in one cycle: a record written in that cycle goes to the old bank, and later records go to the new one from address 0.
+The old bank's record count is kept in ``LOG_STATUS.READY_COUNT``.
+A read of the log (a write to ``LOG_RDADDR``) always reads the bank that is not active when the write takes effect, so a swap and a read are ordered by their APB order.
+
+Registers
+---------
+
+The APB slave is APB3 with wait states.
+Every register is 32 bits, at a word-aligned address, and bits not listed read 0 and ignore writes.
+``RESET_STATUS`` and ``ID`` are held on the APB side.
+Every other register is held on the core side, and the APB slave reaches it through a request and acknowledge handshake, which takes some ``apb_clk`` cycles of wait states.
+An access to a core-side register while the core side is in reset, or one during which the core reset arrives, ends with ``apb_pslverr`` high, and a read returns 0.
+An access to an unmapped address ends with ``apb_pslverr`` high and changes nothing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x000
+     - ``ID``
+     - RO
+     - 0x5244_5001
+     - Design identifier
+   * - 0x004
+     - ``RESET_STATUS``
+     - RO, W1C
+     - 0x0
+     - [0] ``CORE_RESET``, set while the core side is in reset and sticky after it, cleared by writing 1; [1] ``CORE_IN_RESET``, live
+   * - 0x010 + 4*p*
+     - ``PC_CFG[p]``
+     - RW
+     - 0x0000_2800
+     - [0] ``ENABLE``; [14:8] ``RL`` (reset 40)
+   * - 0x030
+     - ``SID_LATENCY``
+     - RW
+     - 0x0
+     - [8s+7:8s] core-die latency of SID *s* in cycles, 0 turns the check off
+   * - 0x034
+     - ``IRQ_ENABLE``
+     - RW
+     - 0x0
+     - [7:0] per pseudo-channel; [8] log full; [9] log drop
+   * - 0x038
+     - ``ERROR_STATUS``
+     - RO, W1C
+     - 0x0
+     - [7:0] a record of that pseudo-channel was formed; [8] the active bank became full; [9] a record was dropped; [23:16] a refusal in that pseudo-channel
+   * - 0x040
+     - ``PC_STATUS``
+     - RO
+     - 0x0
+     - [7:0] map loaded; [15:8] drained (no slot allocated); [23:16] ``cmd_ready``
+   * - 0x044
+     - ``LOG_CTRL``
+     - RW
+     - 0x0
+     - write [0] ``SWAP`` (1 swaps, reads as the active bank number)
+   * - 0x048
+     - ``LOG_STATUS``
+     - RO
+     - 0x0
+     - [8:0] ``READY_COUNT``, records in the bank that is not active; [24:16] ``ACTIVE_COUNT``
+   * - 0x04C
+     - ``LOG_RDADDR``
+     - RW
+     - 0x0
+     - [7:0] a write reads that record of the bank that is not active into ``LOG_RDATA``
+   * - 0x050
+     - ``LOG_RDATA_LO``
+     - RO
+     - 0x0
+     - Bits 31:0 of the record last read
+   * - 0x054
+     - ``LOG_RDATA_HI``
+     - RO
+     - 0x0
+     - Bits 63:32 of the record last read
+   * - 0x058
+     - ``LOG_DROPS``
+     - RO, write clears
+     - 0x0
+     - [15:0] records dropped, saturating
+   * - 0x080 + 16*p*
+     - ``ERROR_COUNT[p]``
+     - RO, write clears
+     - 0x0
+     - [15:0] claimed bursts with ``PARITY``, ``SEVERITY`` or ``TIMING``, saturating
+   * - 0x084 + 16*p*
+     - ``MISSING_COUNT[p]``
+     - RO, write clears
+     - 0x0
+     - [15:0] missing releases, saturating
+   * - 0x088 + 16*p*
+     - ``DROP_COUNT[p]``
+     - RO, write clears
+     - 0x0
+     - [15:0] issues dropped while ``cmd_ready`` was low, bursts dropped before the map was loaded or in the quiet period, ``LATE``, ``UNEXPECTED`` and ``REFUSED``, saturating
+   * - 0x08C + 16*p*
+     - ``RELEASE_COUNT[p]``
+     - RO, write clears
+     - 0x0
+     - [15:0] bursts released with data, saturating
+
+A counter that counts an event in the cycle in which firmware clears it ends at 0 (the clear wins).
+A W1C write and a new event on the same status bit in one cycle leave the bit set (the event wins).
+A write to ``PC_CFG[p]`` takes its ``RL`` field only if the pseudo-channel was disabled and drained before the write and the value is 12 or more; otherwise ``RL`` keeps its value, the ``ENABLE`` field still takes effect, and no error is signalled, so firmware reads ``RL`` back to confirm.
+A hardware clear of ``ENABLE`` after a refusal and a firmware write of ``PC_CFG`` in one cycle leave the firmware's value.
+A write of ``LOG_CTRL`` with ``SWAP`` while ``ACTIVE_COUNT`` is 0 still swaps.
+
+``irq_error`` is high while any bit of ``ERROR_STATUS[9:0]`` is set together with its ``IRQ_ENABLE`` bit, or any bit of ``ERROR_STATUS[23:16]`` is set.
+It is synchronized into ``apb_clk``, so it follows the status some cycles later.
+
+Resets
+------
+
+Both resets are asserted asynchronously and released through synchronizers in their own domains.
+Each synchronizer keeps an asynchronously cleared pair of flops to catch a short pulse, followed by two ordinary flops, so that the assertion too reaches the logic only at a clock edge of its own domain.
+
+A core reset alone returns every core-side register to its reset value (every pseudo-channel disabled and ``cmd_ready`` low), clears the reorder buffers, the maps, the error-log state and the counters, and sets ``RESET_STATUS.CORE_RESET``.
+Bursts and issues during the reset and its quiet period are dropped.
+APB accesses to core-side registers meanwhile end with ``apb_pslverr``, and the first one after the reset ends sees the reset values.
+
+An APB reset alone resets only the APB slave, ``RESET_STATUS``, ``irq_error`` and the APB side of the handshakes.
+An access under way when it arrives is abandoned, and whether its write took effect is not defined.
+Core-side traffic and registers continue untouched, and the first access after the APB reset ends completes normally, possibly with extra wait states.
+
+Partition ports
+---------------
+
+``rdp_channel`` serves two pseudo-channels (local index *q*, 0 or 1) and is clocked by its ``core_clk`` pin.
+Its signal pins are on its north edge (``tsv_lane``) and its south edge (everything else).
+Every input is driven by a flop in the top, and every output is driven by a flop inside the partition.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Description
+   * - ``core_clk``
+     - in
+     - 1
+     - Core clock, from the top's clock trunk
+   * - ``rst_n``
+     - in
+     - 1
+     - Synchronous reset, active low, already synchronized and registered in the top
+   * - ``tsv_lane``
+     - in
+     - 556
+     - Physical TSV lanes, 278 per pseudo-channel, through the top's north-strip buffers in the same cycle
+   * - ``map_valid``
+     - in
+     - 1
+     - Load ``map_value`` into the map of pseudo-channel ``map_sel``
+   * - ``map_sel``
+     - in
+     - 1
+     - Local pseudo-channel of the map
+   * - ``map_value``
+     - in
+     - 54
+     - Nine 6-bit group values
+   * - ``burst_open``
+     - in
+     - 2
+     - Bursts are accepted (quiet period over and map loaded)
+   * - ``cmd_valid``
+     - in
+     - 2
+     - Accepted issue, one cycle after the top captured it
+   * - ``cmd_sid``
+     - in
+     - 4
+     - SID of the issue
+   * - ``cfg_rl``
+     - in
+     - 14
+     - RL, 7 bits per pseudo-channel, changed only while drained
+   * - ``cfg_sid_latency``
+     - in
+     - 32
+     - ``SID_LATENCY``
+   * - ``phy_valid``, ``phy_data``, ``phy_poison``, ``phy_severity``, ``phy_parity_error``, ``phy_missing``
+     - out
+     - 2, 512, 2, 4, 2, 2
+     - Released bursts, one cycle before the top's output stage
+   * - ``busy``
+     - out
+     - 2
+     - A slot is allocated
+   * - ``burst_dropped``
+     - out
+     - 2
+     - A burst was dropped because ``burst_open`` was low
+   * - ``rec_valid``
+     - out
+     - 2
+     - A record is offered
+   * - ``rec_data``
+     - out
+     - 90
+     - Record bits 44:0 (flags and fields, without ``time`` and ``pc``), 45 per pseudo-channel
+   * - ``scan_en``
+     - in
+     - 1
+     - Scan shift enable
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 8 each
+     - Scan chains, ``scan_out`` tied low in the RTL
+
+The top only buffers ``tsv_lane`` in its north strip, and the partition captures it in its north rows with no logic ahead of the flops.
+The top captures ``cmd_*`` at its south edge, so the partition's ``cmd_*`` pins are one cycle behind the top's pins.
+The top's output stage adds one cycle after the partition's ``phy_*`` pins.
+The latencies at the top's pins above include these stations.
+
+Port drivers and loads
+----------------------
+
+Every top input is driven by a ``BUFx4_ASAP7_75t_R`` outside the block, and every top output drives 4 fF, which stands for the PHY serializer's input and the short wire to it.
+``core_clk`` and ``apb_clk`` are driven the same way.
