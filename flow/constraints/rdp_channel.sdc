@@ -1,0 +1,66 @@
+# rdp_channel constraints
+
+# Pick the mode
+if {[info exists ::SIGNOFF_MODE]} {
+  set mode $::SIGNOFF_MODE
+} elseif {[info exists ::env(SIGNOFF_MODE)]} {
+  set mode $::env(SIGNOFF_MODE)
+} else {
+  set mode flow
+}
+
+# Clock
+if {$mode eq "shift"} {
+  set core_period 10000
+} else {
+  set core_period 833
+}
+create_clock -name core_clk -period $core_period [get_ports core_clk]
+set_clock_uncertainty -setup 25 [get_clocks core_clk]
+set_clock_uncertainty -hold 8 [get_clocks core_clk]
+
+# Apply 5% OCV
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -late 1.05 -net_delay
+
+# Hold the scan enable per mode
+# The flow leaves scan_en free so that both its shift and capture paths get repaired.
+if {$mode eq "func"} {
+  set_case_analysis 0 [get_ports scan_en]
+} elseif {$mode eq "shift"} {
+  set_case_analysis 1 [get_ports scan_en]
+}
+
+# Drivers and loads
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 4 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival core_clk]
+
+# Port groups
+set tsv_inputs [get_ports {tsv_lane[*]}]
+set band_inputs [get_ports {rst_n map_* burst_open[*] cmd_* cfg_* scan_en scan_in[*]}]
+set band_outputs [all_outputs]
+
+if {$mode eq "shift"} {
+  set port_budget [expr {0.4 * $core_period}]
+  set_input_delay {*}$outside -max $port_budget $tsv_inputs
+  set_input_delay {*}$outside -min 0 $tsv_inputs
+  set_input_delay {*}$outside -max $port_budget $band_inputs
+  set_input_delay {*}$outside -min 0 $band_inputs
+  set_output_delay {*}$outside -max $port_budget $band_outputs
+  set_output_delay {*}$outside -min 0 $band_outputs
+} else {
+  # TSV lanes carry the top pin's 415 ps plus the north-strip buffer and its wire
+  set_input_delay {*}$outside -max 480 $tsv_inputs
+  set_input_delay {*}$outside -min 10 $tsv_inputs
+
+  # Band flops just south of the partition
+  set_input_delay {*}$outside -max 300 $band_inputs
+  set_input_delay {*}$outside -min 30 $band_inputs
+  set_output_delay {*}$outside -max 400 $band_outputs
+  set_output_delay {*}$outside -min 0 $band_outputs
+}

@@ -1,0 +1,49 @@
+# Placed top report by sign-off mode
+
+source $::env(SCRIPTS_DIR)/load.tcl
+source_env_var_if_exists PLATFORM_TCL
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(RESULTS_DIR)/3_place.odb
+set reports $::env(REPORTS_DIR)
+
+# Time the functional mode
+# The flow runs the SDC in its own mode, in which scan_en is free and switches within the 0.833 ns
+# period. Sign-off holds scan_en at 0 in func and times shift at 10 ns, so the placed top is judged here
+# in func.
+set ::env(SIGNOFF_MODE) func
+read_sdc $::env(SDC_FILE)
+source $::env(PLATFORM_DIR)/setRC.tcl
+estimate_parasitics -placement
+
+# Report slack by corner
+foreach corner {slow fast} {
+  set setup [worst_slack -max -corner $corner]
+  set hold [worst_slack -min -corner $corner]
+  puts [format "top report: func %s setup WNS %.1f ps, hold WNS %.1f ps" $corner $setup $hold]
+}
+puts [format "top report: func setup TNS %.1f ps, hold TNS %.1f ps" \
+  [total_negative_slack -max] [total_negative_slack -min]]
+report_checks -path_delay max -corner slow -group_path_count 20 -format end > $reports/3_9_func_setup_ends.rpt
+report_checks -path_delay max -corner slow -group_path_count 5 -fields {fanout cap slew} > $reports/3_9_func_setup_paths.rpt
+report_checks -path_delay min -corner fast -group_path_count 5 > $reports/3_9_func_hold_paths.rpt
+
+# Count cells and utilization of the top rows
+set cells 0
+set cell_area 0.0
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master getType] eq "BLOCK" || [$master isFiller]} {
+    continue
+  }
+  incr cells
+  set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+}
+set row_area 0.0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  set row_area [expr {$row_area + double([$box dx]) * [$box dy] / $dbu / $dbu}]
+}
+puts [format "top report: %d cells, %.0f um2 of cells in %.0f um2 of top rows, %.1f%%" \
+  $cells $cell_area $row_area [expr {100.0 * $cell_area / $row_area}]]
