@@ -1,0 +1,512 @@
+Sajama-RDP plan
+===============
+
+Sajama-RDP is the read-data capture and check path of an HBM3E base die, built in ASAP7 for a core clock of 1.2 GHz.
+Four hardened channel partitions (``rdp_channel``, instances ``u_channel_0`` to ``u_channel_3``) stand side by side between the TSV port on the north edge and a band of top logic (``rdp_top``) along the south edge.
+The block holds about 110,000 cells (24,000 per partition and 14,000 in the top) and 34 SRAMs.
+What is seen at the pins and registers is given in the specification "Sajama-RDP interface", and this plan does not repeat it.
+
+Figures that rest on the abstract SRAM models (``fakeregfile_64x64`` and ``fakeram_256x64``) are estimates and are marked as such.
+You will find the measured results in the README and in ``runs/``, and each figure below that is still to be measured names the run that measures it.
+
+Levels
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Module
+     - Instances
+     - Routing layers
+     - Planned cells
+     - SRAMs
+   * - Partition
+     - ``rdp_channel``
+     - 4, all R0
+     - M1 to M5, power included
+     - 24,000
+     - 8 ``fakeregfile_64x64``
+   * - Top
+     - ``rdp_top``
+     - 1
+     - M1 to M7 for signals, M8 and M9 for power only
+     - 14,000
+     - 2 ``fakeram_256x64``
+
+Latency
+-------
+
+A burst whose slot is at the head and due for release must reach the south pins within 8 cycles of reaching the north pins.
+The burst path therefore has exactly eight registers, counted from the TSV capture flop in the partition to the PHY launch flop in the top.
+For a burst that reaches the TSV pins in cycle *a*, edge *k* is the clock edge that ends cycle *a* + *k* - 1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Register
+     - Place
+   * - 1
+     - TSV capture, no logic ahead of it
+     - partition, north rows
+   * - 2
+     - lane repair
+     - partition, north rows
+   * - 3
+     - parity, merge, SID-queue lookup and claim, write register
+     - partition, beside the macro pins
+   * - 4
+     - macro write, slot marked filled
+     - reorder macro
+   * - 5
+     - release decision registered, macro read launched
+     - partition, beside the macro pins
+   * - 6
+     - read data captured
+     - partition, beside the macro pins
+   * - 7
+     - partition output register
+     - partition, south rows
+   * - 8
+     - PHY launch flop, no logic behind it
+     - top, south edge of the band
+
+The release of a slot is fixed to its due cycle *d* = *c* + RL, where *c* is the issue cycle at the pins.
+Its edge 8 ends cycle *d* - 1 and its decision (edge 5) ends cycle *d* - 4.
+A burst that arrives in cycle *d* - 8 is written at the edge that ends *d* - 5 and is seen as filled by the decision one edge later, so it leaves in cycle *d*, exactly 8 cycles after it arrived.
+An earlier burst waits in its slot, and a later one cannot leave with its data.
+This is why RL must cover the slowest core die plus these 8 cycles.
+The outcomes of bursts that arrive in cycles *d* - 7 and later are defined in "Sajama-RDP interface", section "Read issue and release".
+
+The issue path has two registers.
+The top captures ``cmd_valid`` and ``cmd_sid`` at its south edge at the edge that ends cycle *c*, and the partition sees them one cycle later on its own pins.
+The partition allocates the slot and appends it to its SID queue at the edge that ends cycle *c* + 1.
+
+The crossing of the partition height uses one station (edge 7) on the way out.
+If you add a register anywhere on the burst path, you must remove another.
+A bypass from the write register to the read capture would save a cycle and is left to the RTL.
+The macro read at edge 5 is launched for the oldest allocated slot, whose address is known before the decision.
+
+The hops that set the stages are estimated at SS as follows (cell figures from the kit's SS tables at moderate slew and load).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Hop
+     - Content
+     - Used (ps)
+     - Left of 808 ps (ps)
+   * - edge 5 to 6
+     - macro read access 218 ps (estimate), wire to the capture flop, setup 25 ps
+     - about 265
+     - about 540
+   * - edge 6 to 7
+     - clock to output 90 ps, zeroing of missing releases, about 120 um of buffered wire to the south rows, setup 25 ps
+     - about 350
+     - about 460
+   * - edge 7 to 8
+     - see "Port budgets" below
+     - about 205
+     - about 600
+
+The usable cycle is 808 ps, which is the period of 833 ps less 25 ps of setup uncertainty.
+
+Legal read latency
+------------------
+
+A slot is allocated at the edge that ends cycle *c* + 1 and is free again at edge 6 of its release, which ends cycle *d* - 3.
+It is therefore held for RL - 4 cycles.
+At one issue per cycle, at most RL - 4 slots are held at once, so ``ROB_DEPTH`` slots cover every RL up to ``ROB_DEPTH`` + 4 without refusing an issue.
+At the planned depth of 64 the largest legal RL is 68.
+
+The lowest legal RL is 12.
+It leaves a core-die latency of at least 4 cycles (RL - 8) ahead of the 8-cycle burst path, and it is the lowest value that ``PC_CFG`` accepts.
+
+After a core reset, ``cmd_ready`` stays low for a quiet period of 128 cycles.
+A read issued before the reset is due within RL cycles of its issue, so its burst has arrived, or is no longer expected, once RL cycles have passed after the reset.
+The 128 cycles cover the largest legal RL of 68 and also the largest value that ``PC_CFG`` can hold (127).
+
+Port budgets
+------------
+
+Sign-off counts every port budget from the mean clock arrival at the port registers of the level, so clock insertion delay is not charged to a budget.
+Minimum delays are 0 ps at the top pins.
+Drivers and loads of the top ports are given in "Sajama-RDP interface", section "Port drivers and loads".
+
+.. list-table:: Top port budgets in ``func``
+   :header-rows: 1
+
+   * - Ports
+     - Edge
+     - Max delay
+     - Left inside (ps)
+     - Used inside
+   * - ``tsv_lane``
+     - north
+     - input 415 ps
+     - 393
+     - north-strip buffer and wire to the partition, then the partition capture
+   * - ``cmd_valid``, ``cmd_sid``
+     - south
+     - input 540 ps
+     - 268
+     - port buffer and capture flop at the south edge
+   * - ``phy_*``, ``cmd_ready``
+     - south
+     - output 540 ps
+     - 268
+     - launch flop at the south edge and port buffer
+   * - ``fuse_*``
+     - east
+     - 40% of 0.833 ns (333 ps)
+     - 475
+     - port buffer and flops at the east end of the band
+   * - ``apb_*``
+     - west
+     - 40% of 10 ns
+     - 5,975
+     - APB slave in the west column
+   * - ``irq_error``
+     - west
+     - output 45% of 10 ns
+     - 5,475
+     - synchronizer output flop in the west column
+   * - ``scan_*``
+     - west
+     - 40% of the period of the chain's clock
+     -
+     -
+
+"Left inside" is the period less the budget and the 25 ps of setup uncertainty.
+The south-edge budgets of 540 ps are 65% of the period, set by the serializers' capture window and the route to the DQ edge, so only 268 ps remain for a clock-to-output and a buffer.
+For that reason the PHY outputs launch from flops at the south edge with no logic behind them, and the issue tags are captured there before they go to a partition.
+
+The partition budgets are the project's own.
+They are chosen so that the two levels add up to the top's budgets and to a full cycle across each boundary.
+
+.. list-table:: Partition port budgets in ``func``
+   :header-rows: 1
+
+   * - Ports
+     - Max
+     - Min
+     - Reason
+   * - ``tsv_lane`` (north)
+     - input 480 ps
+     - 10 ps
+     - 415 ps at the top pin plus the north-strip buffer and its wire
+   * - ``rst_n``, ``map_*``, ``burst_open``, ``cmd_*``, ``cfg_*``, ``scan_en``, ``scan_in`` (south)
+     - input 300 ps
+     - 30 ps
+     - driven by top flops in the band just south of the partition
+   * - ``phy_*``, ``busy``, ``burst_dropped``, ``rec_*``, ``scan_out`` (south)
+     - output 400 ps
+     - 0 ps
+     - captured by top flops in the band
+
+In ``shift``, every port of both levels has 40% of the 10 ns period.
+
+TSV capture
+~~~~~~~~~~~
+
+Of the 480 ps at the partition pin, 415 ps are the external budget at the top pin, and 65 ps are given to the north-strip buffer (about 40 ps at SS for a ``BUFx4`` class buffer) and its 3 um of wire into the partition.
+Inside the partition, 833 - 480 - 25 = 328 ps remain for the wire into the north rows and the setup of the capture flop, which take about 35 ps.
+The partition can therefore spend about 40 ps on a hold buffer per lane and still keep over 250 ps.
+
+For hold, the top delivers at least 10 ps at the partition pin, because its strip buffer alone takes about 20 ps at FF.
+The capture flop needs about 15 ps of hold at FF plus 8 ps of uncertainty, so the partition adds the rest in its north rows.
+The hold buffers in the north strip are kept for what the flat run at FF finds beyond that.
+
+PHY hop from edge 7 to edge 8
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The partition has 833 - 400 - 25 = 408 ps from its clock to its south pins.
+Its output register takes about 90 ps clock to output at SS and about 10 ps of wire to the pin, so about 300 ps are left.
+The top has the 400 ps from the pin to its output-stage flop for about 30 ps of wire into the band, 25 ps of setup and the early clock of the output stage (below).
+Flat, the hop uses about 90 + 10 + 30 + 25 = 155 ps plus the early tap, against 808 ps.
+
+Hold is the limit of this hop, not setup.
+At FF the register gives about 40 ps clock to output against about 15 ps of hold and 8 ps of uncertainty, and the 5% derate on the clock paths that the partition tree and the band leaves do not share takes most of the rest.
+The output-stage flops therefore take early taps of the trunk, ahead of the partitions' output registers, which moves margin from setup (about 600 ps) to hold (a few tens of ps) on all 2,096 bits without hold buffers.
+A tap about 50 ps early at SS is planned (estimate).
+The port budget of the ``phy_*`` pins is not affected, because it is counted from the mean arrival at the output-stage flops.
+The clock tree run measures the taps, and the flat timing run gives the skew and the hold slack of these paths.
+
+Issue path
+~~~~~~~~~~
+
+The issue capture flops at the south edge drive the partition's ``cmd_*`` pins with 300 ps, which cover about 90 ps clock to output, up to 30 um of wire and one hold buffer.
+Their minimum of 30 ps comes from a clock to output of about 40 ps at FF.
+The partition registers that take these pins are clocked later than the capture flops, so these few paths get hold buffers in the band.
+
+Floorplan
+---------
+
+.. list-table:: First cut of the outline
+   :header-rows: 1
+
+   * - Region
+     - Size (um)
+     - Contents
+   * - Die
+     - about 402 x 161
+     -
+   * - North strip
+     - full width x 3
+     - 2,224 TSV port buffers and their hold buffers
+   * - Partition
+     - about 88 x 134, 4 instances, channels of 4 um
+     - 8 reorder macros, pseudo-channel 0 in the west half and 1 in the east half
+   * - Band
+     - full width x 24
+     - output stage and port buffers, issue capture, clock root and trunk, fuse distribution, record collection
+   * - West column
+     - 34 x 134
+     - APB slave, crossings, register file, error log and its 2 macros
+
+The width is 34 um of west column, a 4 um channel, four partitions of 88 um and three channels of 4 um, which gives 402 um.
+The height is the 3 um strip, 134 um of partition and the 24 um band, which gives 161 um and an aspect ratio of 2.5.
+Channels between partitions are plain, with no cells, and must stay at most 12 um wide.
+
+The partition size comes from its utilization target of 52%, counted as standard cells (taps, clock and repair cells included, fill and decap excluded) plus macros over the core area.
+The estimate of 24,000 cells is about 3,550 um² in the scan netlist, and 20% is allowed for growth from the scan netlist to the routed database, which gives about 4,260 um².
+The eight reorder macros add 8 x 8.36 x 28 = 1,873 um² (estimate), and (4,260 + 1,873) / 0.52 = 11,790 um², or 88 x 134 um.
+This first cut is resized at RTL freeze from the measured area, when the outline joins the limits.
+The first synthesis gives the cell counts and the placement run gives the utilization, both in ``runs/``.
+
+In each half of a partition the four reorder macros stand in a column along the outer edge (MY in the west half, R0 in the east half), so their pins on M4 face inward.
+Their column is 4 x 28 = 112 um high (estimate), which leaves the rest of the 134 um for the north and south rows.
+Room is left beside the macro pins for about five hold buffers per input.
+Rows beside a macro must be at least 14 um long, or the floorplan script taps them, so that every cell lies within the kit's tap distance.
+The error-log macros (16.72 x 42 um, estimate) stand in the west column as MY with their pins facing east.
+The column of 34 um leaves 34 - 16.72 = 17.3 um beside them, which keeps 14 um of rows after the halo.
+
+The band is sized for routing more than for cells.
+About 6,400 of the top's 14,000 cells belong to the ports (2,224 TSV buffers, 2,096 output flops and 2,096 output buffers), and the band's 24 um (88 rows) also carry the 628 south pins of every partition, the clock trunk and the fuse and record wiring.
+
+Pins
+~~~~
+
+All partition signal pins are on the north and south edges, on M3 and M5, which are vertical in ASAP7.
+One pin placement serves every position, because no pin is on an edge that faces a neighbour.
+Pins are placed on every fourth track, 0.144 um apart on M3 and 0.192 um apart on M5 (track pitches of 0.036 and 0.048 um), to leave access tracks beside each pin.
+Die pins on the north edge stand straight above the partition pins that they feed.
+East and west pins use the horizontal M4 at 0.192 um.
+
+.. list-table:: Pins against track capacity
+   :header-rows: 1
+
+   * - Edge
+     - Length (um)
+     - Pins
+     - Slots on M3
+     - Slots on M5
+     - Used
+   * - partition north
+     - 88
+     - 556
+     - 611
+     - 458
+     - 52%
+   * - partition south
+     - 88
+     - 749
+     - 611
+     - 458
+     - 70%
+   * - die north, above each partition
+     - 88
+     - 556
+     - 611
+     - 458
+     - 52%
+   * - die south
+     - 402
+     - 2,130
+     - 2,791
+     - 2,093
+     - 44%
+   * - die east
+     - 161
+     - 59
+     - 838 on M4
+     -
+     - 7%
+   * - die west
+     - 161
+     - 160
+     - 838 on M4
+     -
+     - 19%
+
+The partition's south edge is the densest, with 628 outputs, 120 inputs and ``core_clk``.
+Its M5 power straps cover a few percent of the M5 slots, which still leaves over 25% free.
+The 1,080 bits that cross a partition's height (2 x 278 in and 2 x 262 out) take about a quarter of the 4,277 vertical tracks of M3 and M5 over 88 um, and they use M5 where they pass the macros.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Port
+     - ``func`` period
+     - ``shift`` period
+     - Domain
+   * - ``core_clk``
+     - south edge, middle
+     - 0.833 ns
+     - 10 ns
+     - partitions, output stage, issue capture, repair-map load, error log
+   * - ``apb_clk``
+     - west edge
+     - 10 ns
+     - 10 ns
+     - APB slave and its side of the handshakes, ``irq_error``
+
+Uncertainty is 25 ps for setup and 8 ps for hold in both modes, with a 5% derate early and late.
+In ``shift``, ``scan_mode`` and ``scan_en`` are both 1.
+The two clocks are asynchronous.
+Paths between them are bounded to one core period so that the held data of the handshakes is stable when the synchronized request arrives, and they have no hold relation.
+
+``core_clk`` enters at the middle of the south edge and a trunk along the band feeds each partition's clock pin, at the middle of its south edge, and the band's leaf clusters.
+The output-stage flops take early taps of the trunk, as derived above.
+Inside a partition the macro clock pins hang on the register tree, not on a tree of their own.
+Port registers of each level must stay within the sign-off port-skew window of each other.
+``apb_clk`` is built as a small tree inside the west column.
+
+Power
+-----
+
+The partition grid has M1 and M2 rails and M5 straps, and the M5 straps are its power pins.
+The reorder macros' M4 rails are joined by M5 straps laid over them.
+The top adds M6 and M7 straps over the whole die, and M8 and M9 carry power only, fed from bumps on M9 at a pitch of about 40 um per rail.
+
+Static IR drop must stay within 3% per rail.
+A cell inside a partition sees the drop of the top grid at the partition's M5 straps plus the drop of the partition grid below them, so the limit is shared out between the levels as 0.5% for a partition and 2.5% for the top.
+A partition carries its current only from its M5 straps down to the rails, over a few microns, so about 0.5% is expected there (estimate, measured by ``ir`` at the partition level).
+
+The bump pitch follows from the top's share.
+On a mesh fed at bumps on a square pitch *p*, the drop grows with the power density times *p*².
+The reference point is an ASAP7 grid with the same M8 and M9 straps, which dropped 1.3% at 1.6 W/mm² with bumps at 50 um.
+At 5 W/mm², the top of the range below, 2.5% needs *p* = 50 × (2.5 / (1.3 × 5 / 1.6))^½ = 39 um, and at 3.6 W/mm² it needs 46 um.
+A pitch of about 40 um per rail is planned, about 40 bumps per rail over the die, and the IR runs place their power sources there.
+The drop itself is an estimate until ``ir`` measures it at the top level.
+
+.. list-table:: Power estimate
+   :header-rows: 1
+
+   * - Part
+     - Basis
+     - Power
+   * - Reorder macros
+     - 32 x 3 mW
+     - 96 mW
+   * - Error-log macros
+     - 2 x 2 mW
+     - 4 mW
+   * - Logic
+     - about 110,000 cells at full rate
+     - 0.1 to 0.2 W
+   * - Total
+     - on 402 x 161 um, about 0.065 mm²
+     - 0.2 to 0.3 W, 3 to 5 W/mm²
+
+The macro figures are the specification's and are estimates, as is the total.
+Power is measured by the sign-off ``power`` check on the activity of the bench run ``test=workload``.
+
+The kit's Liberty files of the two macros carry a placeholder internal power of 1.345 pJ on every clock edge.
+A reorder macro has two clocks, so it would draw 2 x 2 x 1.345 pJ x 1.2 GHz = 6.5 mW, and an error-log macro about 3.4 mW with its pin energies.
+That is about twice the specified figures, and sign-off adds the specified macro power on top of it.
+Power and IR runs therefore use run-time copies of the two Liberty files without internal power and add 3 mW per reorder macro and 2 mW per error-log macro.
+The copies are made in the build folder and never committed.
+
+Lane-map load
+-------------
+
+The lane maps are loaded in parallel, one pseudo-channel per cycle, 54 bits at a time (nine 6-bit group values), so the whole block is loaded in eight cycles.
+This follows the parallel transfer of fuse data in "Novel Fuse Scheme with a Short Repair Time to Maximize Good Chips per Wafer in Advanced SoCs", section 3, instead of a serial chain, which would need 8 x 54 = 432 shifts.
+``fuse_*`` is captured at the east end of the band and piped west to each partition's ``map_*`` pins, with as many flop stages as the 300 ps input budget of ``map_*`` needs.
+The protocol is given in "Sajama-RDP interface", section "Lane-map load".
+
+Reorder depth
+-------------
+
+``ROB_DEPTH`` is 64 as planned and may be set between 48 and 64.
+The four ``fakeregfile_64x64`` macros of a pseudo-channel hold 64 slots of 256 bits, so a smaller depth only saves the slot metadata flops and lowers the largest legal RL to ``ROB_DEPTH`` + 4.
+A depth above 64 needs a second set of macros and breaks the count of 34 SRAMs.
+The depth is set after the first synthesis, from its cell counts and the placed utilization in ``runs/``.
+When you change ``ROB_DEPTH``, check that the RL values that firmware programs stay within the legal range.
+
+Scan
+----
+
+Both levels have mux-scan chains, one clock domain per chain, and no chain crosses a level boundary.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Level
+     - Clock
+   * - 0 to 31, 8 per partition
+     - partitions
+     - ``core_clk``
+   * - 32 to 35
+     - top
+     - ``core_clk``
+   * - 36
+     - top
+     - ``apb_clk``
+
+``scan_mode`` bypasses the reset synchronizers so that the tester controls every reset.
+ASAP7 scan flops have no asynchronous reset, so every flop behind a reset synchronizer uses a synchronous reset.
+The asynchronously cleared flops of the synchronizers themselves stay off the chains.
+Integrated clock gates take ``scan_en`` on their test enable.
+Chain lengths are balanced within each level, and the scan shift simulation through every chain measures them.
+
+Sign-off targets
+----------------
+
+The checks named below in lower case are those of ``signoff run``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Limit
+     - Measured by
+   * - Setup
+     - no negative slack at SS, 0.63 V, 100 C, with 5% OCV, in every mode
+     - ``slack`` at each level
+   * - Hold
+     - no negative slack at SS and at FF
+     - ``slack`` at each level
+   * - SLVT share
+     - at most 32% of cells, LVT unrestricted
+     - the project's script on the final netlists
+   * - Static IR drop
+     - 3% per rail, 0.5% in a partition and 2.5% in the top
+     - ``ir`` at each level (estimate while the macros are abstract)
+   * - Latency
+     - 8 cycles from the north pins to the south pins for a burst at the head and due
+     - bench run ``test=latency``
+   * - Throughput
+     - at least 307 GB/s (``bench_read_gbps``)
+     - ``FIGURE read_gbps`` of the bench run ``test=workload``
+   * - Port budgets
+     - the written budgets of every port above
+     - ``sdc`` at the top, and the flat timing script for the partition budgets
+   * - Flat timing
+     - setup and hold across both levels with extracted parasitics at SS and FF
+     - the project's flat timing script, which is not written yet
+   * - Cells
+     - at most twice the estimate (48,000 per partition, 28,000 in the top)
+     - ``size`` at each level
+   * - Utilization
+     - 52% in a partition
+     - the project's floorplan check on the routed database
+
+No target is relaxed, and every timing exception carries a written reason in the constraints.
