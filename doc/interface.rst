@@ -267,9 +267,22 @@ A slot that leaves its queue is never the target of a later burst, and a slot th
 The filled state of a slot is cleared when the slot is allocated.
 
 A pop and an append of one SID in one cycle on a queue of one entry leave the appended slot at the head.
+The removal of a missing slot counts as a pop, so a removal and an append of one SID on a one-entry queue also leave the appended slot at the head.
+A rise (a missing release) and a fall (a ``LATE`` drop) of one SID's missing count in one cycle leave it unchanged.
+The missing count saturates at 127.
 A lost burst makes the later bursts of its SID claim the wrong slots.
 With ``SID_LATENCY`` programmed, every such burst is poisoned and logged ``TIMING``, so wrong data never leaves unpoisoned.
 Without it, that case is not detected.
+
+Core dies must return a burst only for an accepted issue, never before its issue cycle (*a* ≥ *c*).
+Three cases are not detected, because the TSV word carries no sequence tag and group 8 (valid, severity, SID) has no parity:
+
+- a spurious burst, such as one whose SID lanes were corrupted, that reaches a SID's head slot at exactly its ``SID_LATENCY``;
+- a spurious burst that claims a head slot (poisoned as ``TIMING``), followed by that slot's genuine burst, which then claims the next slot at that slot's exact ``SID_LATENCY``;
+- a burst that a core die returns for a refused issue after the pseudo-channel was enabled again.
+
+Each leaves one slot with another read's data unpoisoned.
+Firmware should treat a refusal as fatal and reset the core side before it enables the pseudo-channel again.
 
 An accepted issue that finds all ``ROB_DEPTH`` slots allocated is refused: no slot is allocated, nothing is released for it, it is logged as ``REFUSED``, and hardware clears ``ENABLE`` of that pseudo-channel, so ``cmd_ready`` falls.
 

@@ -25,6 +25,10 @@ set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -late 1.05 -net_delay
 
+# Derate the reorder macros by 10%, because their Liberty is a typical view only
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_64x64]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_64x64]
+
 # Hold the scan enable per mode
 # The flow leaves scan_en free so that both its shift and capture paths get repaired.
 if {$mode eq "func"} {

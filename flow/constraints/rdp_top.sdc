@@ -27,6 +27,10 @@ set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -late 1.05 -net_delay
 
+# Derate the error-log macros by 10%, because their Liberty is a typical view only
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x64]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x64]
+
 # Hold the test controls per mode
 # The flow leaves scan_en free so that both its shift and capture paths get repaired.
 if {$mode eq "shift"} {
