@@ -6,7 +6,8 @@ export FLOW_HOME
 include tools/tools.mk
 
 .PHONY: all synth-channel place-channel synth-top model test ci \
-  ci-channel early-channel early-top check-floorplan clean-channel
+  ci-channel early-channel early-top check-floorplan clean-channel \
+  cts-channel grt-channel route-channel views-channel equiv-channel signoff-channel
 
 all: place-channel
 
@@ -46,6 +47,46 @@ ci-channel: build/rdp_channel/placed.def
 check-floorplan: build/rdp_channel/placed.def
 	$(call check_level,rdp_channel)
 
+# Partition past placement
+# Each target picks up at the first stage whose inputs changed; clean_cts or clean_route under ORFS forces a stage again.
+CHANNEL_RESULTS := build/rdp_channel/results/asap7/rdp_channel/base
+
+cts-channel: build/rdp_channel/placed.def
+	$(call layout_stages,rdp_channel,cts)
+	$(call report_stage,rdp_channel,4_cts)
+
+grt-channel: cts-channel
+	$(call layout_stages,rdp_channel,grt)
+	$(call report_stage,rdp_channel,5_1_grt)
+
+route-channel: grt-channel
+	$(call layout_stages,rdp_channel,finish)
+	$(call report_stage,rdp_channel,6_final)
+
+# Abstract and timing views for the top, one corner a session
+# The views' SDC drops set_driving_cell, whose delay would otherwise count into every arc of the views.
+CHANNEL_VIEWS := build/rdp_channel/views
+views-channel: $(CHANNEL_RESULTS)/6_final.odb flow/scripts/channel_views.tcl $(CHANNEL_SDC)
+	mkdir -p $(CHANNEL_VIEWS)
+	grep -v "^set_driving_cell" $(CHANNEL_SDC) > $(CHANNEL_RESULTS)/rdp_channel_views.sdc
+	for corner in slow fast typical; do \
+	  $(call write_views,rdp_channel,$$corner,$(CHANNEL_VIEWS)) || exit 1; \
+	done
+
+# Macro Liberty for power and IR, without the placeholder internal power
+MACRO_POWER_DIR := build/lib/power
+$(MACRO_POWER_DIR)/%.lib: $(NLDM_DIR)/%.lib flow/scripts/strip_internal_power.py
+	mkdir -p $(dir $@)
+	python3 flow/scripts/strip_internal_power.py $< $@
+
+# Equivalence of the routed partition to its RTL
+equiv-channel: $(CHANNEL_RESULTS)/6_final.v build/lib/fakeregfile_64x64.lib $(SS_LIBS)
+	$(call equiv_level,rdp_channel,$(CHANNEL_RTL))
+
+# Sign-off of the partition
+signoff-channel: $(MACRO_POWER_DIR)/fakeregfile_64x64.lib
+	signoff run signoff/rdp_channel.toml --out build/so/rdp_channel -j 8
+
 # Early sign-off
 early-channel: build/rdp_channel/placed.def
 	signoff run signoff/rdp_channel.toml --early build/rdp_channel/placed.def
@@ -68,6 +109,13 @@ runs/rdp_channel_placed.png: build/rdp_channel/placed.def flow/scripts/picture.t
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_WIDTH=800 \
 	  PICTURE_LEFS=$(PLATFORM_DIR)/lef/fakeregfile_64x64.lef \
 	  $(OPENROAD) -no_splash -exit flow/scripts/picture.tcl
+
+# Picture of the routed partition, supplies hidden
+runs/rdp_channel_routed.png: $(CHANNEL_RESULTS)/6_final.def flow/scripts/routed_picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_WIDTH=800 \
+	  PICTURE_LEFS=$(PLATFORM_DIR)/lef/fakeregfile_64x64.lef \
+	  $(OPENROAD) -no_splash -exit flow/scripts/routed_picture.tcl
+	convert $@ -colors 32 PNG8:$@
 
 # Top-level layout, kept in its own file
 include flow/rdp_top/top.mk

@@ -26,11 +26,11 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) $(PARTITION_VIEW
 export GDS_ALLOW_EMPTY = fake.*
 
 # Floorplan
-# The core is 604 rows of 0.27 um by 9232 sites of 0.054 um inside a margin of 1.08 um. It holds the
-# 34 um west column, four partitions of 111.78 x 135.27 um on a pitch of 116.208 um, the 24 um band
+# The core is 604 rows of 0.27 um by 7069 sites of 0.054 um inside a margin of 1.08 um. It holds the
+# 34 um west column, four partitions of 82.458 x 135.27 um on a pitch of 86.832 um, the 24 um band
 # below them and the 3 um strip above them.
-export DIE_AREA = 0 0 500.688 165.24
-export CORE_AREA = 1.08 1.08 499.608 164.16
+export DIE_AREA = 0 0 383.886 165.24
+export CORE_AREA = 1.08 1.08 382.806 164.16
 export MACRO_ROWS_HALO_X = 2.3
 export MACRO_ROWS_HALO_Y = 0.54
 export FOOTPRINT_TCL = $(PROJECT_DIR)/flow/scripts/top_floorplan.tcl
@@ -47,6 +47,11 @@ export PLACE_DENSITY = 0.55
 export HOLD_SLACK_MARGIN = 10
 export SKIP_CTS_REPAIR_TIMING = 1
 export SKIP_REPORT_METRICS = 1
+export DONT_BUFFER_PORTS = 1
+export PRE_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/scripts/top_strip_fence.tcl
+export PRE_RESIZE_TCL = $(PROJECT_DIR)/flow/scripts/top_resize.tcl
+export PRE_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/scripts/top_place_repair.tcl
+export POST_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/scripts/top_place_mend.tcl
 
 # Final report
 export PRE_FINAL_REPORT_TCL = $(PROJECT_DIR)/flow/scripts/top_layer_rc.tcl

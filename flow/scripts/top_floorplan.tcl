@@ -1,7 +1,6 @@
 # Top floorplan
 
 set block [ord::get_db_block]
-set tech [ord::get_db_tech]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
 set die [$block getDieArea]
@@ -41,7 +40,7 @@ foreach inst [$block getInsts] {
   }
   if {[$master getName] eq "rdp_channel"} {
     lappend partitions $inst
-  } elseif {[string match fakeram_256x64 [$master getName]]} {
+  } elseif {[$master getName] eq "fakeram_256x64"} {
     lappend log_macros $inst
   }
 }

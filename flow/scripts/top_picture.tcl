@@ -12,7 +12,7 @@ read_lef $::env(PARTITION_LEF)
 read_def $::env(PLACED_DEF)
 
 # Draw cells, macros and pins without the supply nets
-save_image -width 1000 \
+save_image -width $::env(PICTURE_WIDTH) \
   -display_option {Nets/Power false} -display_option {Nets/Ground false} \
-  -display_option {Instances/Physical/*  false} $::env(PICTURE)
+  -display_option {Instances/Physical/* false} $::env(PICTURE)
 puts "picture: wrote $::env(PICTURE)"

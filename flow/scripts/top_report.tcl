@@ -6,11 +6,15 @@ source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/3_place.odb
 set reports $::env(REPORTS_DIR)
 
-# Time the functional mode
+# Time one sign-off mode, func unless REPORT_MODE names another
 # The flow runs the SDC in its own mode, in which scan_en is free and switches within the 0.833 ns
 # period. Sign-off holds scan_en at 0 in func and times shift at 10 ns, so the placed top is judged here
-# in func.
-set ::env(SIGNOFF_MODE) func
+# by those modes.
+set mode func
+if {[info exists ::env(REPORT_MODE)]} {
+  set mode $::env(REPORT_MODE)
+}
+set ::env(SIGNOFF_MODE) $mode
 read_sdc $::env(SDC_FILE)
 source $::env(PLATFORM_DIR)/setRC.tcl
 estimate_parasitics -placement
@@ -19,13 +23,13 @@ estimate_parasitics -placement
 foreach corner {slow fast} {
   set setup [worst_slack -max -corner $corner]
   set hold [worst_slack -min -corner $corner]
-  puts [format "top report: func %s setup WNS %.1f ps, hold WNS %.1f ps" $corner $setup $hold]
+  puts [format "top report: %s %s setup WNS %.1f ps, hold WNS %.1f ps" $mode $corner $setup $hold]
 }
-puts [format "top report: func setup TNS %.1f ps, hold TNS %.1f ps" \
+puts [format "top report: %s setup TNS %.1f ps, hold TNS %.1f ps" $mode \
   [total_negative_slack -max] [total_negative_slack -min]]
-report_checks -path_delay max -corner slow -group_path_count 20 -format end > $reports/3_9_func_setup_ends.rpt
-report_checks -path_delay max -corner slow -group_path_count 5 -fields {fanout cap slew} > $reports/3_9_func_setup_paths.rpt
-report_checks -path_delay min -corner fast -group_path_count 5 > $reports/3_9_func_hold_paths.rpt
+report_checks -path_delay max -corner slow -group_path_count 20 -format end > $reports/3_9_${mode}_setup_ends.rpt
+report_checks -path_delay max -corner slow -group_path_count 5 -fields {fanout cap slew} > $reports/3_9_${mode}_setup_paths.rpt
+report_checks -path_delay min -corner fast -group_path_count 5 > $reports/3_9_${mode}_hold_paths.rpt
 
 # Count cells and utilization of the top rows
 set cells 0

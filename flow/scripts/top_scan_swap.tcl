@@ -19,6 +19,6 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 if {[llength $unswapped] > 0} {
-  error "top scan swap: [llength $unswapped] flops without a scan twin, such as [lrange $unswapped 0 3]"
+  error "top scan swap: [llength $unswapped] flops left unswapped, such as [lrange $unswapped 0 3]"
 }
 puts "top scan swap: only the reset catch stages are left unswapped"
