@@ -325,7 +325,7 @@ A record that finds its FIFO full, or reaches the arbiter while the active bank 
      - Meaning
    * - 63:48
      - ``time``
-     - Low 16 bits of a core-cycle counter, cleared by core reset, taken as the record is formed; non-decreasing within a bank and within 16 cycles of the events' pin cycles
+     - Low 16 bits of a core-cycle counter, cleared by core reset, taken as the record enters its FIFO, within 16 cycles of the events' pin cycles; records of one pseudo-channel are in time order, while records of different pseudo-channels follow the arbiter
    * - 47:45
      - ``pc``
      - Pseudo-channel

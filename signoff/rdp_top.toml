@@ -6,6 +6,11 @@ synth = "build/synth/rdp_top/synth.v"
 
 [[macro]]
 name = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.v"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["tb/models/fakeregfile_64x64.v"]
 
 [[mode]]
 name = "func"
