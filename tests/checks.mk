@@ -1,0 +1,163 @@
+# Checks outside sign-off
+
+include tools/checks.mk
+
+.PHONY: check-scan check-scan-bad check-scan-trial check-xprop check-xprop-bad flat-timing flat-timing-bad \
+  check-targets check-targets-bad check-bad-inputs
+
+CHECK_DIR := build/checks
+TOP_RESULTS := build/rdp_top/results/asap7/rdp_top/base
+CHANNEL_SIGNOFF := build/so/rdp_channel
+TOP_SIGNOFF := build/so/rdp_top
+
+# Final database of each level
+# Sign-off's own export is taken once its whole run has been made, so that netlist and parasitics come from one extraction.
+ifneq ($(wildcard $(CHANNEL_SIGNOFF)/layout/final.v),)
+CHANNEL_NETLIST ?= $(CHANNEL_SIGNOFF)/layout/final.v
+CHANNEL_DEF ?= $(CHANNEL_SIGNOFF)/layout/final.def
+CHANNEL_SPEF_SS ?= $(CHANNEL_SIGNOFF)/parasitics/SS.spef
+CHANNEL_SPEF_FF ?= $(CHANNEL_SIGNOFF)/parasitics/FF.spef
+else
+CHANNEL_NETLIST ?= $(CHANNEL_RESULTS)/6_final.v
+CHANNEL_DEF ?= $(CHANNEL_RESULTS)/6_final.def
+CHANNEL_SPEF_SS ?= $(CHANNEL_RESULTS)/6_final.spef
+CHANNEL_SPEF_FF ?= $(CHANNEL_RESULTS)/6_final.spef
+endif
+
+ifneq ($(wildcard $(TOP_SIGNOFF)/layout/final.v),)
+TOP_NETLIST ?= $(TOP_SIGNOFF)/layout/final.v
+TOP_DEF ?= $(TOP_SIGNOFF)/layout/final.def
+TOP_SPEF_SS ?= $(TOP_SIGNOFF)/parasitics/SS.spef
+TOP_SPEF_FF ?= $(TOP_SIGNOFF)/parasitics/FF.spef
+else
+TOP_NETLIST ?= $(TOP_RESULTS)/6_final.v
+TOP_DEF ?= $(firstword $(wildcard $(TOP_RESULTS)/6_final.def) build/rdp_top/placed.def)
+TOP_SPEF_SS ?= $(TOP_RESULTS)/6_final.spef
+TOP_SPEF_FF ?= $(TOP_RESULTS)/6_final.spef
+endif
+
+# Report a missing input as the check's failure
+# Call as $(call need,CHECK,FILES)
+define need
+	@for file in $(2); do \
+	  if [ ! -f "$$file" ]; then echo "$(1): FAIL, cannot run, $$file is missing"; exit 1; fi; \
+	done
+endef
+
+# Scan shift through both levels
+SCAN_DIR_CHECK := $(CHECK_DIR)/scan
+SCAN_CHANNEL_SIM ?= $(CHANNEL_NETLIST)
+SCAN_LOG ?= $(SCAN_DIR_CHECK)/shift.log
+
+$(SCAN_DIR_CHECK)/cells.v: flow/scripts/scan_models.py
+	mkdir -p $(dir $@)
+	python3 flow/scripts/scan_models.py $@ $(SCAN_CELL_SOURCES)
+
+check-scan: $(SCAN_DIR_CHECK)/cells.v
+	$(call need,check-scan,$(TOP_NETLIST) $(CHANNEL_NETLIST) $(SCAN_CHANNEL_SIM))
+	python3 tests/scan_shift/chains.py --top rdp_top --chains 37 \
+	  --lengths $(SCAN_DIR_CHECK)/lengths.hex --inversions $(SCAN_DIR_CHECK)/inversions.hex \
+	  $(TOP_NETLIST) $(CHANNEL_NETLIST)
+	$(call poppy_check,$(SCAN_LOG),scan_top_tb,$(POPPY_GATES),tests/scan_shift/scan_top_tb.sv \
+	  $(SCAN_DIR_CHECK)/cells.v tb/models/fakeregfile_64x64.v tb/models/fakeram_256x64.v \
+	  $(TOP_NETLIST) $(SCAN_CHANNEL_SIM),+lengths=$(SCAN_DIR_CHECK)/lengths.hex +inversions=$(SCAN_DIR_CHECK)/inversions.hex)
+
+# Same chains, simulated with one partition flop skipped
+check-scan-bad: $(SCAN_DIR_CHECK)/cells.v
+	$(call need,check-scan-bad,$(CHANNEL_NETLIST))
+	python3 tests/scan_shift/break_chain.py $(CHANNEL_NETLIST) $(SCAN_DIR_CHECK)/channel_broken.v
+	$(MAKE) --no-print-directory check-scan SCAN_CHANNEL_SIM=$(SCAN_DIR_CHECK)/channel_broken.v \
+	  SCAN_LOG=$(SCAN_DIR_CHECK)/shift_bad.log
+
+# Harness trial on the placed top, stitched here as the flow would
+$(SCAN_DIR_CHECK)/rdp_top_trial.v: build/rdp_top/placed.def flow/scripts/top_scan_stitch.tcl tests/scan_shift/stitch_trial.tcl
+	mkdir -p $(dir $@)
+	TRIAL_PARTITION_LEF=$(PARTITION_VIEWS)/rdp_channel.lef TRIAL_DEF=build/rdp_top/placed.def \
+	  TRIAL_STITCH=flow/scripts/top_scan_stitch.tcl TRIAL_NETLIST=$@ \
+	  $(OPENROAD) -no_splash -threads 2 -exit tests/scan_shift/stitch_trial.tcl > $(SCAN_DIR_CHECK)/stitch_trial.log 2>&1 \
+	  || (tail -20 $(SCAN_DIR_CHECK)/stitch_trial.log; exit 1)
+	grep "scan stitch" $(SCAN_DIR_CHECK)/stitch_trial.log
+
+check-scan-trial: $(SCAN_DIR_CHECK)/rdp_top_trial.v
+	$(MAKE) --no-print-directory check-scan TOP_NETLIST=$< SCAN_LOG=$(SCAN_DIR_CHECK)/shift_trial.log
+
+# Unknowns after reset, RTL and synthesized netlists
+XPROP_DIR := $(CHECK_DIR)/xprop
+XPROP_TOP_NETLIST ?= build/synth/rdp_top/synth.v
+XPROP_CHANNEL_NETLIST ?= build/synth/rdp_channel/synth.v
+XPROP_LOG ?= $(XPROP_DIR)/netlist.log
+XPROP_MODELS := tb/models/fakeregfile_64x64.v tb/models/fakeram_256x64.v
+
+check-xprop: $(SCAN_DIR_CHECK)/cells.v
+	$(call need,check-xprop,$(XPROP_TOP_NETLIST) $(XPROP_CHANNEL_NETLIST))
+	$(call poppy_check,$(XPROP_DIR)/rtl.log,xprop_tb,$(POPPY_RTL),tests/xprop/xprop_tb.sv \
+	  $(sort $(TOP_RTL) $(CHANNEL_RTL)) $(XPROP_MODELS),+label=rtl)
+	$(call poppy_check,$(XPROP_LOG),xprop_tb,$(POPPY_GATES),tests/xprop/xprop_tb.sv \
+	  $(SCAN_DIR_CHECK)/cells.v $(XPROP_MODELS) $(XPROP_TOP_NETLIST) $(XPROP_CHANNEL_NETLIST),+label=netlist)
+
+# Top netlist with core_rst_n cut inside
+check-xprop-bad:
+	$(call need,check-xprop-bad,$(XPROP_TOP_NETLIST))
+	mkdir -p $(XPROP_DIR)
+	python3 tests/xprop/break_reset.py $(XPROP_TOP_NETLIST) $(XPROP_DIR)/rdp_top_broken.v
+	$(MAKE) --no-print-directory check-xprop XPROP_TOP_NETLIST=$(XPROP_DIR)/rdp_top_broken.v XPROP_LOG=$(XPROP_DIR)/netlist_bad.log
+
+# Flat timing of both levels
+FLAT_DIR ?= $(CHECK_DIR)/flat
+FLAT_SDC ?= $(TOP_SDC)
+FF_LIBS := $(subst _SS_,_FF_,$(SS_LIBS))
+FLAT_MACRO_LIBS := $(LIB_COPY_DIR)/fakeregfile_64x64.lib $(LIB_COPY_DIR)/fakeram_256x64.lib
+
+flat-timing: $(SS_LIBS) $(FF_LIBS) $(FLAT_MACRO_LIBS)
+	$(call need,flat-timing,$(TOP_NETLIST) $(CHANNEL_NETLIST) $(CHANNEL_SPEF_SS) $(CHANNEL_SPEF_FF))
+	FLAT_OUT=$(FLAT_DIR) FLAT_SDC=$(FLAT_SDC) \
+	  FLAT_SS_LIBS="$(SS_LIBS) $(FLAT_MACRO_LIBS)" FLAT_FF_LIBS="$(FF_LIBS) $(FLAT_MACRO_LIBS)" \
+	  FLAT_TOP_NETLIST=$(TOP_NETLIST) FLAT_CHANNEL_NETLIST=$(CHANNEL_NETLIST) \
+	  FLAT_TOP_SPEF_SS=$(TOP_SPEF_SS) FLAT_TOP_SPEF_FF=$(TOP_SPEF_FF) \
+	  FLAT_CHANNEL_SPEF_SS=$(CHANNEL_SPEF_SS) FLAT_CHANNEL_SPEF_FF=$(CHANNEL_SPEF_FF) \
+	  bash tests/checks/flat_timing.sh
+
+# Top constraints with the core clock at 250 ps
+flat-timing-bad:
+	mkdir -p $(CHECK_DIR)/flat_bad
+	sed 's/set core_period 833/set core_period 250/' $(TOP_SDC) > $(CHECK_DIR)/flat_bad/rdp_top.sdc
+	grep -q "set core_period 250" $(CHECK_DIR)/flat_bad/rdp_top.sdc
+	$(MAKE) --no-print-directory flat-timing FLAT_SDC=$(CHECK_DIR)/flat_bad/rdp_top.sdc FLAT_DIR=$(CHECK_DIR)/flat_bad
+
+# Targets that sign-off does not measure
+TARGETS_DIR := $(CHECK_DIR)/targets
+LATENCY_LOG ?= $(TARGETS_DIR)/latency.log
+
+$(TARGETS_DIR)/latency.log: $(sort $(TOP_RTL) $(CHANNEL_RTL)) tb/rdp_tb.sv tb/rdp_ref_model.sv
+	$(call poppy_check,$@,rdp_tb,$(POPPY_RTL),$(XPROP_MODELS) $(sort $(TOP_RTL) $(CHANNEL_RTL)) \
+	  tb/rdp_ref_model.sv tb/rdp_tb.sv,+test=latency)
+
+define run_targets
+	python3 tests/checks/targets.py --channel-def $(1) --channel-config flow/rdp_channel/config.mk \
+	  --channel-netlist $(2) --top-def $(3) --top-netlist $(4) \
+	  --partition-lef $(PARTITION_VIEWS)/rdp_channel.lef --latency-log $(5)
+endef
+
+check-targets: $(LATENCY_LOG)
+	$(call run_targets,$(CHANNEL_DEF),$(CHANNEL_NETLIST),$(TOP_DEF),$(TOP_NETLIST),$(LATENCY_LOG))
+
+# Copies with a fault for every target
+check-targets-bad: $(LATENCY_LOG)
+	$(call need,check-targets-bad,$(CHANNEL_DEF) $(CHANNEL_NETLIST) $(TOP_DEF))
+	python3 tests/checks/break_targets.py --out $(TARGETS_DIR)/bad --channel-def $(CHANNEL_DEF) \
+	  --channel-netlist $(CHANNEL_NETLIST) --top-def $(TOP_DEF) --latency-log $(LATENCY_LOG)
+	$(call run_targets,$(TARGETS_DIR)/bad/channel.def,$(TARGETS_DIR)/bad/netlist.v,$(TARGETS_DIR)/bad/top.def,\
+	  $(TARGETS_DIR)/bad/netlist.v,$(TARGETS_DIR)/bad/latency.log)
+
+# Every check must fail on its bad input
+check-bad-inputs:
+	@mkdir -p $(CHECK_DIR); \
+	for target in check-scan-bad check-xprop-bad check-targets-bad flat-timing-bad; do \
+	  echo "bad inputs: running $$target"; \
+	  if $(MAKE) --no-print-directory $$target > $(CHECK_DIR)/$$target.log 2>&1; then \
+	    echo "bad inputs: FAIL, $$target passed, see $(CHECK_DIR)/$$target.log"; exit 1; \
+	  fi; \
+	  echo "bad inputs: $$target failed as it must:"; \
+	  grep -E "FAIL|ERROR" $(CHECK_DIR)/$$target.log | grep -v "^make" | head -n 6 | sed 's/^/    /'; \
+	done; \
+	echo "bad inputs: PASS"
