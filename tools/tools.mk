@@ -73,3 +73,42 @@ endef
 define check_level
 	python3 flow/scripts/check_floorplan.py build/$(1)/placed.def flow/$(1)/config.mk
 endef
+
+# Later stages of one level on the router, from its placed database
+# Call as $(call layout_stages,NAME,TARGETS); ORFS redoes only the stages whose inputs are newer.
+# The tree builder of laypnr takes limits on sink slew and skew that OpenROAD lacks, so they are given here by level.
+CTS_LIMITS.rdp_channel := -max_sink_slew 60 -max_skew 25
+
+define layout_stages
+	$(ORFS_MAKE) DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk \
+	  $(if $(CTS_LIMITS.$(1)),CTS_ARGS="-sink_clustering_enable -repair_clock_nets $(CTS_LIMITS.$(1))") \
+	  -o $(CURDIR)/build/$(1)/results/asap7/$(1)/base/1_2_yosys.v \
+	  -o $(CURDIR)/build/$(1)/results/asap7/$(1)/base/1_2_yosys.sdc $(2)
+endef
+
+# Report of one stage: timing at both corners, clock skew and area
+# Call as $(call report_stage,NAME,STAGE) with STAGE 4_cts, 5_1_grt or 6_final
+define report_stage
+	$(ORFS_MAKE) DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk REPORT_STAGE=$(2) \
+	  RUN_SCRIPT=$(CURDIR)/flow/scripts/report_stage.tcl RUN_LOG_NAME_STEM=$(2)_report run
+	grep "^report:" build/$(1)/logs/asap7/$(1)/base/$(2)_report.log
+endef
+
+# Views of one level at one corner, in a session of its own
+# Call as $(call write_views,NAME,CORNER,DIR); the views' SDC must already lie in the results folder.
+define write_views
+	$(ORFS_MAKE) DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk CORNERS=$(2) VIEWS_DIR=$(CURDIR)/$(3) \
+	  RUN_SCRIPT=$(CURDIR)/flow/scripts/channel_views.tcl RUN_LOG_NAME_STEM=views_$(2) run
+endef
+
+# Equivalence of a routed level to its RTL, scan held off
+# Call as $(call equiv_level,NAME,SOURCES)
+define equiv_level
+	sh tools/equiv.sh $(1) $(2)
+endef
+
+# Gate-level simulation with delay-free cells and no timing checks
+# Call as $(call simulate_scan,TOP,SOURCES,PLUSARGS)
+define simulate_scan
+	poppy sim -nospecify --threads $(NUM_CORES) --top $(1) $(2) $(3)
+endef

@@ -1,0 +1,69 @@
+#!/bin/sh
+# Equivalence of a routed level to its RTL
+set -e
+
+level=$1
+shift
+sources="$*"
+synth_dir=build/synth/$level
+netlist=build/$level/results/asap7/$level/base/6_final.v
+
+# Work in the real folder, with the inputs one level below
+work=$(realpath -m build)/equiv/$level
+rm -rf "$work"
+mkdir -p "$work/in"
+echo "equiv $level: preparing $work"
+
+# Write the reference without the scan outputs
+gatesyn ref --top "$level" --lib build/lib/fakeregfile_64x64.lib --blackbox fakeregfile_64x64 \
+  --remove-port scan_out --findings "$work/findings.txt" -o "$work/in/ref.v" $sources
+
+# Take scan_out off a copy of the netlist, leaving its drivers on a plain wire
+python3 - "$netlist" "$work/in/net.v" "$level" <<'PY'
+import re, sys
+source, target, top = sys.argv[1:4]
+text = open(source).read()
+header = re.search(r"module\s+" + re.escape(top) + r"\s*\((.*?)\);", text, re.S)
+ports = [port for port in header.group(1).split(",") if port.strip() != "scan_out"]
+text = text[:header.start(1)] + ",".join(ports) + text[header.end(1):]
+text, count = re.subn(r"\boutput\s+\[7:0\]\s+scan_out\s*;", "wire [7:0] scan_out;", text)
+if count != 1:
+    sys.exit("equiv: scan_out declaration not found in " + source)
+open(target, "w").write(text)
+PY
+
+# Copy the synthesis stages as hints
+cp -r "$synth_dir/stages" "$work/in/stages"
+
+# Write the job
+libraries=$(ls "$(pwd)"/build/lib/*_SS_nldm_*.lib | sed "s/.*/'&'/" | paste -sd, -)
+cat > "$work/job.yaml" <<JOB
+input_paths:
+  - ['in/ref.v', 'in/ref.v.boxes']
+  - ['in/net.v', 'in/ref.v.boxes']
+verilog_design1_top: '$level'
+verilog_design2_top: '$level'
+liberty_files: [$libraries, '$(pwd)/build/lib/fakeregfile_64x64.lib']
+mode: replace
+golden_x: free
+coarse_cells: true
+clock: ['core_clk']
+constants: {scan_en: 0}
+hints: ['in/stages']
+report_json: 'report.json'
+log_file: 'eqcheck.log'
+threads: 4
+budget_wall_s: 1800
+JOB
+
+# Run the proof; only exit 0 passes
+echo "equiv $level: running the proof"
+cd "$work"
+status=0
+eqcheck --config job.yaml || status=$?
+if [ $status -eq 0 ]; then
+  echo "equiv $level: PASS"
+else
+  echo "equiv $level: FAIL (exit $status), see $work/eqcheck.log"
+fi
+exit $status
