@@ -7,7 +7,7 @@ include tools/tools.mk
 
 .PHONY: all synth-channel place-channel synth-top model test ci \
   ci-channel early-channel early-top check-floorplan clean-channel \
-  cts-channel grt-channel route-channel views-channel equiv-channel signoff-channel
+  cts-channel grt-channel route-channel views-channel equiv-channel scan-channel signoff-channel
 
 all: place-channel
 
@@ -83,6 +83,18 @@ $(MACRO_POWER_DIR)/%.lib: $(NLDM_DIR)/%.lib flow/scripts/strip_internal_power.py
 equiv-channel: $(CHANNEL_RESULTS)/6_final.v build/lib/fakeregfile_64x64.lib $(SS_LIBS)
 	$(call equiv_level,rdp_channel,$(CHANNEL_RTL))
 
+# Scan shift through every chain of the routed partition
+SCAN_DIR := build/rdp_channel/scan
+SCAN_CELL_SOURCES := $(foreach group,AO_RVT_TT_201020 INVBUF_RVT_TT_201020 OA_RVT_TT_201020 SIMPLE_RVT_TT_201020 SEQ_RVT_TT_220101,\
+  $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_$(group).v)
+$(SCAN_DIR)/cells.v: flow/scripts/scan_models.py
+	mkdir -p $(dir $@)
+	python3 flow/scripts/scan_models.py $@ $(SCAN_CELL_SOURCES)
+
+scan-channel: $(SCAN_DIR)/cells.v $(CHANNEL_RESULTS)/6_final.v flow/rdp_channel/scan_shift_tb.sv
+	$(call simulate_scan,scan_shift_tb,flow/rdp_channel/scan_shift_tb.sv $(SCAN_DIR)/cells.v tb/models/fakeregfile_64x64.v $(CHANNEL_RESULTS)/6_final.v,\
+	  +flops=$$(grep -cE "^ *SDF[HL]x[0-9]_ASAP7" $(CHANNEL_RESULTS)/6_final.v))
+
 # Sign-off of the partition
 signoff-channel: $(MACRO_POWER_DIR)/fakeregfile_64x64.lib
 	signoff run signoff/rdp_channel.toml --out build/so/rdp_channel -j 8
@@ -119,3 +131,4 @@ runs/rdp_channel_routed.png: $(CHANNEL_RESULTS)/6_final.def flow/scripts/routed_
 
 # Top-level layout, kept in its own file
 include flow/rdp_top/top.mk
+include tests/checks.mk

@@ -3,10 +3,25 @@ design = "designs/rdp_channel.json"
 
 [files]
 synth = "build/synth/rdp_channel/synth.v"
-def = "build/rdp_channel/placed.def"
+def = "build/rdp_channel/results/asap7/rdp_channel/base/6_final.def"
+gds = "build/rdp_channel/results/asap7/rdp_channel/base/6_final.gds"
 
+# The kit's view carries a placeholder internal power on every clock edge, which [power] macro_mw replaces.
 [[macro]]
 name = "fakeregfile_64x64"
+model = ["tb/models/fakeregfile_64x64.v"]
+lib = { slow = "build/lib/power/fakeregfile_64x64.lib", typical = "build/lib/power/fakeregfile_64x64.lib", fast = "build/lib/power/fakeregfile_64x64.lib" }
+
+# The top's bench, which tests the partition in place, holds the error-log macro too.
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.v"]
+
+# Record bits 11:0 of each pseudo-channel are reserved and held at 0 (interface, section "Error records").
+[[allow]]
+what = "constant_output"
+names = ["rec_data[0]", "rec_data[1]", "rec_data[2]", "rec_data[3]", "rec_data[4]", "rec_data[5]", "rec_data[6]", "rec_data[7]", "rec_data[8]", "rec_data[9]", "rec_data[10]", "rec_data[11]", "rec_data[45]", "rec_data[46]", "rec_data[47]", "rec_data[48]", "rec_data[49]", "rec_data[50]", "rec_data[51]", "rec_data[52]", "rec_data[53]", "rec_data[54]", "rec_data[55]", "rec_data[56]"]
+reason = "Bits 11:0 of each pseudo-channel's record are reserved and always 0."
 
 [[mode]]
 name = "func"
@@ -39,6 +54,7 @@ input_pct = [0.0, 40.0]
 output_pct = [0.0, 40.0]
 
 [[inserted]]
+hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
-stage = "scan"
-reason = "The chains are stitched after placement, and scan_out is tied low in the RTL until then."
+stage = "layout"
+reason = "The chains are stitched by location after placement, and scan_out is tied low in the RTL until then."

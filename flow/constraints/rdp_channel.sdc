@@ -58,13 +58,22 @@ if {$mode eq "shift"} {
   set_output_delay {*}$outside -max $port_budget $band_outputs
   set_output_delay {*}$outside -min 0 $band_outputs
 } else {
+  # Shift mode gives every input a minimum delay of 0, and the flow repairs both modes at once, so it takes that minimum
+  if {$mode eq "flow"} {
+    set tsv_min 0
+    set band_min 0
+  } else {
+    set tsv_min 10
+    set band_min 30
+  }
+
   # TSV lanes carry the top pin's 415 ps plus the north-strip buffer and its wire
   set_input_delay {*}$outside -max 480 $tsv_inputs
-  set_input_delay {*}$outside -min 10 $tsv_inputs
+  set_input_delay {*}$outside -min $tsv_min $tsv_inputs
 
   # Band flops just south of the partition
   set_input_delay {*}$outside -max 300 $band_inputs
-  set_input_delay {*}$outside -min 30 $band_inputs
+  set_input_delay {*}$outside -min $band_min $band_inputs
   set_output_delay {*}$outside -max 400 $band_outputs
   set_output_delay {*}$outside -min 0 $band_outputs
 }

@@ -20,6 +20,7 @@ export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export GDS_ALLOW_EMPTY = fake.*
 
 # Floorplan
@@ -35,12 +36,24 @@ export IO_CONSTRAINTS = $(PROJECT_DIR)/flow/scripts/pins_channel.tcl
 export MACRO_PLACEMENT_TCL = $(PROJECT_DIR)/flow/scripts/macro_place_channel.tcl
 export PDN_TCL = $(PROJECT_DIR)/flow/scripts/pdn_channel.tcl
 
-# Routing layers
-export MIN_ROUTING_LAYER = M2
-export MAX_ROUTING_LAYER = M5
-
 # Placement
 export PLACE_DENSITY = 0.62
-export HOLD_SLACK_MARGIN = 10
-export SKIP_CTS_REPAIR_TIMING = 1
 export SKIP_REPORT_METRICS = 1
+
+# Scan chains are stitched by location once the cells have a first place.
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/scripts/scan_stitch.tcl
+
+# Clock tree
+export PRE_CTS_TCL = $(PROJECT_DIR)/flow/scripts/channel_cts_pre.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(PROJECT_DIR)/flow/scripts/channel_cts_post.tcl
+export CHANNEL_SDC = $(PROJECT_DIR)/flow/constraints/rdp_channel.sdc
+
+# Timing repair
+# The macro pins want about 50 ps of hold at every corner, and hold inside a partition reads a few ps worse in flat timing at the top.
+export SETUP_SLACK_MARGIN = 10
+export HOLD_SLACK_MARGIN = 20
+
+# Routing
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M5

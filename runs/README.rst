@@ -1,0 +1,167 @@
+Runs
+====
+
+Each row is one run of the partition flow on ``rdp_channel`` through detailed placement, timed at both corners with 5% OCV and 25 ps setup uncertainty on ideal clocks.
+Hold is not repaired before the clock tree, so its figures are for reference only.
+Rows of routed runs are the flow's final report on extracted parasitics with the clock tree propagated, and their stage gives the router's DRC count.
+Area counts standard cells with taps and the eight macros (1,873 um2), over the core.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stage
+     - Core (um)
+     - WNS (ps)
+     - TNS (ps)
+     - Hold WNS (ps)
+     - Overflow
+     - Area (um2)
+     - Utilization
+     - Cells
+   * - ``channel_place_1``
+     - detailed placement
+     - 110.7 x 134.19
+     - +50.4
+     - 0
+     - -6.4
+     - not measured
+     - 5,677
+     - 38.2%
+     - 26,200
+   * - ``channel_place_2``
+     - detailed placement
+     - 81.38 x 134.19
+     - +22.5
+     - 0
+     - -6.7
+     - not measured
+     - 5,659
+     - 51.8%
+     - 25,913
+   * - ``channel_place_3``
+     - detailed placement
+     - 81.38 x 134.19
+     - +80.5
+     - 0
+     - -8.5
+     - not measured
+     - 5,655
+     - 51.8%
+     - 25,900
+   * - ``channel_route_1``
+     - routed, 0 DRC
+     - 81.38 x 134.19
+     - +47.9
+     - 0
+     - +17.3
+     - 0
+     - 6,075
+     - 55.6%
+     - 30,254
+   * - ``channel_route_2``
+     - routed, 0 DRC
+     - 81.38 x 134.19
+     - +36.5
+     - 0
+     - +17.1
+     - 0
+     - 6,066
+     - 55.5%
+     - 30,085
+   * - ``rdp_top_place_1``, first run
+     - detailed placement
+     - 381.73 x 163.08
+     - +41.2
+     - 0
+     - +4.7
+     - not measured
+     - 3,383
+     - 25.6%
+     - 24,238
+   * - ``rdp_top_place_1``, fenced
+     - detailed placement
+     - 381.73 x 163.08
+     - -333.0
+     - -1,554.7
+     - +4.7
+     - not measured
+     - 3,392
+     - 25.7%
+     - 24,451
+   * - ``rdp_top_place_1``, fenced, repaired
+     - detailed placement
+     - 381.73 x 163.08
+     - +45.7
+     - 0
+     - +1.8
+     - not measured
+     - 3,512
+     - 26.6%
+     - 24,139
+
+Records of runs that decided something are ``channel_place_1.rst`` and the ones after it.
+
+Rows below are the top past placement, timed on its own flow's parasitics in ``func`` at SS (setup) and FF (hold), on propagated clocks.
+The partitions are timed by their routed views.
+Overflow is counted at global route and violations after detailed routing, and area counts the top's standard cells with taps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stage
+     - WNS (ps)
+     - TNS (ps)
+     - Hold WNS (ps)
+     - Overflow
+     - Router violations
+     - Area (um2)
+     - Cells
+   * - ``rdp_top_cts_1``, stock tree
+     - clock tree
+     - -28.2
+     - not measured
+     - -37.3
+     - not run
+     - not run
+     - not measured
+     - not measured
+   * - ``rdp_top_cts_1``, delayed leaves
+     - global route
+     - -137.7
+     - -6,580.4
+     - -3.8
+     - 80
+     - not run
+     - 3,752
+     - 26,206
+   * - ``rdp_top_cts_1``, strip anchored
+     - global route
+     - -20.0
+     - -29.5
+     - -0.6
+     - 158
+     - not run
+     - 3,752
+     - 26,206
+   * - ``rdp_top_route_1``, no repair at global route
+     - routed, GDS
+     - -15.4
+     - -15.4
+     - 0.0
+     - 158
+     - 0
+     - 3,752
+     - 26,206
+   * - ``rdp_top_route_1``, repair at global route
+     - routed, GDS
+     - -2.6
+     - -2.6
+     - -0.9
+     - 158
+     - 0
+     - 4,045
+     - 29,633
+
+The records of these runs are ``rdp_top_cts_1.rst`` and ``rdp_top_route_1.rst``.
