@@ -50,7 +50,18 @@
   "timescale": "1ns/1ps",
   "instance": "dut.u_channel_0",
   "plusargs": [
-   "+test=workload"
+   "+test=workload",
+   "+test=reorder",
+   "+test=latency",
+   "+test=repair",
+   "+test=missing",
+   "+test=refusal",
+   "+test=log",
+   "+test=apb",
+   "+test=core_reset",
+   "+test=apb_reset",
+   "+test=disable",
+   "+test=saturate"
   ]
  },
  "spec": "doc/interface.rst",

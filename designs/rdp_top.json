@@ -71,7 +71,8 @@
    "+test=apb",
    "+test=core_reset",
    "+test=apb_reset",
-   "+test=disable"
+   "+test=disable",
+   "+test=saturate"
   ]
  },
  "spec": "doc/interface.rst",
