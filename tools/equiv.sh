@@ -6,10 +6,11 @@ level=$1
 shift
 sources="$*"
 synth_dir=build/synth/$level
-netlist=build/$level/results/asap7/$level/base/6_final.v
+netlist=${EQUIV_NETLIST:-build/$level/results/asap7/$level/base/6_final.v}
+work_name=${EQUIV_NAME:-$level}
 
 # Work in the real folder, with the inputs one level below
-work=$(realpath -m build)/equiv/$level
+work=$(realpath -m build)/equiv/$work_name
 rm -rf "$work"
 mkdir -p "$work/in"
 echo "equiv $level: preparing $work"

@@ -112,3 +112,15 @@ endef
 define simulate_scan
 	poppy sim -nospecify --threads $(NUM_CORES) --top $(1) $(2) $(3)
 endef
+
+# Netlist of a placed level, written by the router from its placed database
+# Call as $(call write_placed_netlist,NAME)
+define write_placed_netlist
+	$(ORFS_MAKE) DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk PLACED_NETLIST=$(CURDIR)/build/$(1)/placed.v \
+	  RUN_SCRIPT=$(CURDIR)/tests/ci/write_placed_netlist.tcl RUN_LOG_NAME_STEM=3_9_netlist run
+endef
+
+# Equivalence of the placed partition to its RTL, for the landing checks
+define equiv_placed
+	EQUIV_NETLIST=build/$(1)/placed.v EQUIV_NAME=$(1)_placed sh tools/equiv.sh $(1) $(2)
+endef
