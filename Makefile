@@ -110,8 +110,9 @@ early-top: build/synth/rdp_top/synth.v
 model:
 	$(MAKE) -C model model
 
-# Gate for each landing, assembled in .ci/run
-test ci: ci-channel check-floorplan early-channel early-top
+# Landing checks, as CI runs them
+test ci:
+	bash tests/run_ci.sh
 
 clean-channel:
 	rm -rf build/rdp_channel/results build/rdp_channel/logs build/rdp_channel/reports build/rdp_channel/objects build/rdp_channel/placed.def
@@ -132,3 +133,4 @@ runs/rdp_channel_routed.png: $(CHANNEL_RESULTS)/6_final.def flow/scripts/routed_
 # Top-level layout, kept in its own file
 include flow/rdp_top/top.mk
 include tests/checks.mk
+include tests/ci.mk
