@@ -163,5 +163,32 @@ Overflow is counted at global route and violations after detailed routing, and a
      - 0
      - 4,045
      - 29,633
+   * - ``rdp_top_route_1``, last buffer sized
+     - routed, GDS
+     - +4.6
+     - 0
+     - -2.6
+     - 118
+     - 0
+     - 3,813
+     - 26,776
+   * - ``rdp_top_route_1``, ECO
+     - routed, GDS
+     - +4.6
+     - 0
+     - +8.5
+     - 118
+     - 0
+     - 3,842
+     - 26,820
+   * - ``rdp_top_route_1``, macro clock buffers, ECO
+     - routed, GDS
+     - +10.7
+     - 0
+     - +8.7
+     - not measured
+     - 0
+     - 3,915
+     - 28,163
 
 The records of these runs are ``rdp_top_cts_1.rst`` and ``rdp_top_route_1.rst``.

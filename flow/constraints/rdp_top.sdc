@@ -61,8 +61,16 @@ set fuse_outputs [get_ports fuse_request]
 set apb_inputs [get_ports {apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*]}]
 set apb_outputs [get_ports {apb_prdata[*] apb_pready apb_pslverr}]
 set irq_outputs [get_ports irq_error]
-set core_scan_inputs [get_ports {scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[1?] scan_in[2?] scan_in[30] scan_in[31] scan_in[32] scan_in[33] scan_in[34] scan_in[35]}]
-set core_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[1?] scan_out[2?] scan_out[30] scan_out[31] scan_out[32] scan_out[33] scan_out[34] scan_out[35]}]
+
+# Scan chains 0 to 35 shift on core_clk and chain 36 on apb_clk
+# Each bit is named. The crossing search of sign-off took the ports matched by scan_in[1?] and scan_in[2?]
+# as inputs without a delay, and so as asynchronous.
+set core_scan_inputs [get_ports scan_en]
+set core_scan_outputs {}
+for {set chain 0} {$chain < 36} {incr chain} {
+  lappend core_scan_inputs [get_ports "scan_in\[$chain\]"]
+  lappend core_scan_outputs [get_ports "scan_out\[$chain\]"]
+}
 set apb_scan_inputs [get_ports {scan_in[36]}]
 set apb_scan_outputs [get_ports {scan_out[36]}]
 

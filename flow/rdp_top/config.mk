@@ -13,8 +13,9 @@ export VERILOG_FILES = $(SYNTH_NETLIST_FILES)
 export SDC_FILE = $(PROJECT_DIR)/flow/constraints/rdp_top.sdc
 export CORNER = WC
 
-# Partition views
-PARTITION_VIEWS ?= $(PROJECT_DIR)/build/rdp_channel/abstract
+# Partition views and layout
+export PARTITION_VIEWS ?= $(PROJECT_DIR)/build/rdp_channel/views
+PARTITION_GDS ?= $(PROJECT_DIR)/build/rdp_channel/results/asap7/rdp_channel/base/6_final.gds
 
 # Libraries and corners
 export ASAP7_USE_VT = RVT LVT SLVT
@@ -23,6 +24,8 @@ export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) $(PARTITION_VIEWS)/rdp_channel_slow.lib
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) $(PARTITION_VIEWS)/rdp_channel_fast.lib
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) $(PARTITION_VIEWS)/rdp_channel_typical.lib
+export ADDITIONAL_GDS = $(PARTITION_GDS)
 export GDS_ALLOW_EMPTY = fake.*
 
 # Floorplan
@@ -52,6 +55,23 @@ export PRE_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/scripts/top_strip_fence.tcl
 export PRE_RESIZE_TCL = $(PROJECT_DIR)/flow/scripts/top_resize.tcl
 export PRE_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/scripts/top_place_repair.tcl
 export POST_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/scripts/top_place_mend.tcl
+
+# Scan chains 32 to 36 are stitched by location once the cells have a first place.
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/scripts/top_scan_stitch.tcl
+
+# Clock tree
+export PRE_CTS_TCL = $(PROJECT_DIR)/flow/scripts/top_cts_pre.tcl
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_sink_slew 60 -max_skew 25
+export POST_CTS_TCL = $(PROJECT_DIR)/flow/scripts/top_cts_post.tcl
+export TOP_SDC = $(PROJECT_DIR)/flow/constraints/rdp_top.sdc
+
+# Timing repair
+# The flow's own mode leaves scan_en free at the 0.833 ns period, so the flow's repair at global route would
+# chase a case that no sign-off mode has. Repair runs in the hooks after the tree and after global route,
+# with scan_en held for setup.
+export SETUP_SLACK_MARGIN = 10
+export SKIP_INCREMENTAL_REPAIR = 1
+export POST_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/scripts/top_grt_post.tcl
 
 # Final report
 export PRE_FINAL_REPORT_TCL = $(PROJECT_DIR)/flow/scripts/top_layer_rc.tcl

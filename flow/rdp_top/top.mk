@@ -1,26 +1,11 @@
 # Top-level layout targets
 
-.PHONY: abstract-channel synth-top-netlist place-top report-top bumps-top picture-top clean-top
+.PHONY: synth-top-netlist place-top report-top bumps-top picture-top clean-top \
+  cts-top grt-top route-top stage-report-top clock-top eco-top signoff-top
 
-PARTITION_VIEWS ?= $(CURDIR)/build/rdp_channel/abstract
-PARTITION_STAGE ?= 3_place
-PARTITION_RESULTS := build/rdp_channel/results/asap7/rdp_channel/base
+PARTITION_VIEWS ?= $(CURDIR)/build/rdp_channel/views
 PARTITION_VIEW_FILES := $(PARTITION_VIEWS)/rdp_channel.lef \
   $(PARTITION_VIEWS)/rdp_channel_slow.lib $(PARTITION_VIEWS)/rdp_channel_fast.lib
-
-# Partition abstract, one corner per session
-# A session with both corners loaded gives the fast view the slow clock-to-output, which hides hold
-# misses at the top.
-abstract-channel: $(PARTITION_VIEW_FILES)
-$(PARTITION_VIEW_FILES) &: $(PARTITION_RESULTS)/$(PARTITION_STAGE).odb $(CHANNEL_SDC) flow/scripts/top_abstract.tcl
-	mkdir -p $(PARTITION_VIEWS)
-	grep -v set_driving_cell $(CHANNEL_SDC) > $(PARTITION_VIEWS)/views.sdc
-	for corner in slow fast; do \
-	  $(ORFS_MAKE) DESIGN_CONFIG=$(CURDIR)/flow/rdp_channel/config.mk CORNERS=$$corner \
-	    ABSTRACT_STAGE=$(PARTITION_STAGE) ABSTRACT_DIR=$(PARTITION_VIEWS) \
-	    ABSTRACT_SDC=$(PARTITION_VIEWS)/views.sdc LOG_DIR=$(PARTITION_VIEWS)/logs \
-	    RUN_SCRIPT=$(CURDIR)/flow/scripts/top_abstract.tcl RUN_LOG_NAME_STEM=abstract_$$corner run || exit 1; \
-	done
 
 # Top netlist with the partition as a black box, timed by its slow view
 build/synth/rdp_top/synth.v: LOGRAM_LIB += $(PARTITION_VIEWS)/rdp_channel_slow.lib
@@ -56,3 +41,70 @@ runs/rdp_top_placed.png: build/rdp_top/placed.def flow/scripts/top_picture.tcl
 
 clean-top:
 	rm -rf build/rdp_top/results build/rdp_top/logs build/rdp_top/reports build/rdp_top/objects build/rdp_top/placed.def
+
+# Top past placement
+# Each target picks up at the first stage whose inputs changed. A changed hook does not count, so clean_cts
+# or clean_route under ORFS forces its stage again.
+TOP_RESULTS := build/rdp_top/results/asap7/rdp_top/base
+REPORT_STAGE ?= 6_final
+
+cts-top: NUM_CORES = 4
+cts-top:
+	$(call layout_stages,rdp_top,cts)
+
+grt-top: NUM_CORES = 4
+grt-top: cts-top
+	$(call layout_stages,rdp_top,grt)
+
+route-top: NUM_CORES = 4
+route-top: grt-top
+	$(call layout_stages,rdp_top,finish)
+
+# Slack of a later stage in one sign-off mode
+# Call as make stage-report-top REPORT_STAGE=4_cts (or 5_1_grt, 6_final) REPORT_MODE=func (or shift).
+REPORT_MODE ?= func
+stage-report-top:
+	$(ORFS_MAKE) DESIGN_CONFIG=$(CURDIR)/flow/rdp_top/config.mk NUM_CORES=4 REPORT_STAGE=$(REPORT_STAGE) \
+	  REPORT_MODE=$(REPORT_MODE) RUN_SCRIPT=$(CURDIR)/flow/scripts/top_report.tcl \
+	  RUN_LOG_NAME_STEM=$(REPORT_STAGE)_top_report_$(REPORT_MODE) run
+	grep "^top report:" build/rdp_top/logs/asap7/rdp_top/base/$(REPORT_STAGE)_top_report_$(REPORT_MODE).log
+
+# Clock arrival at the port registers of both levels and the boundary paths, one corner a session
+# Call as make clock-top REPORT_STAGE=4_cts (or 5_1_grt, 6_final).
+clock-top: NUM_CORES = 4
+clock-top:
+	for corner in slow fast; do \
+	  $(ORFS_MAKE) DESIGN_CONFIG=$(CURDIR)/flow/rdp_top/config.mk CORNERS=$$corner REPORT_STAGE=$(REPORT_STAGE) \
+	    RUN_SCRIPT=$(CURDIR)/flow/scripts/top_clock_report.tcl RUN_LOG_NAME_STEM=$(REPORT_STAGE)_clock_$$corner run || exit 1; \
+	  grep "^clock report:" build/rdp_top/logs/asap7/rdp_top/base/$(REPORT_STAGE)_clock_$$corner.log; \
+	done
+
+# Sign-off of the top, on the layout of the ECO variant
+# The macros' Liberty copies without internal power must exist first.
+signoff-top: $(MACRO_POWER_DIR)/fakeram_256x64.lib $(MACRO_POWER_DIR)/fakeregfile_64x64.lib
+	signoff run signoff/rdp_top.toml --out build/so/rdp_top -j 8
+
+# Timing ECO on the routed top, as the flow variant eco
+# The routed database before fill is copied, repaired on the base run's extracted parasitics, routed again
+# where it changed, and then filled, reported and streamed as usual.
+ECO_RESULTS := build/rdp_top/results/asap7/rdp_top/eco
+eco-top: NUM_CORES = 4
+eco-top:
+	rm -rf $(ECO_RESULTS) build/rdp_top/logs/asap7/rdp_top/eco build/rdp_top/reports/asap7/rdp_top/eco
+	mkdir -p $(ECO_RESULTS)
+	cp -p $(TOP_RESULTS)/[1-4]_* $(TOP_RESULTS)/5_1_* $(TOP_RESULTS)/5_2_route.odb $(TOP_RESULTS)/route.guide $(ECO_RESULTS)/
+	$(ORFS_MAKE) DESIGN_CONFIG=$(CURDIR)/flow/rdp_top/config.mk FLOW_VARIANT=eco \
+	  ECO_SPEF=$(CURDIR)/$(TOP_RESULTS)/6_final.spef RUN_SCRIPT=$(CURDIR)/flow/scripts/top_eco.tcl \
+	  RUN_LOG_NAME_STEM=5_2_eco run
+	touch $(ECO_RESULTS)/5_2_route.odb
+	$(ORFS_MAKE) DESIGN_CONFIG=$(CURDIR)/flow/rdp_top/config.mk FLOW_VARIANT=eco \
+	  -o $(CURDIR)/$(ECO_RESULTS)/1_2_yosys.v -o $(CURDIR)/$(ECO_RESULTS)/1_2_yosys.sdc \
+	  -o $(CURDIR)/$(ECO_RESULTS)/5_2_route.odb finish
+
+# Picture of the routed top after the ECO, supplies hidden
+# Drawn four times wider and scaled down, so that thin wires still show.
+runs/rdp_top_routed.png: $(ECO_RESULTS)/6_final.def flow/scripts/routed_picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_PNG=build/rdp_top/routed_full.png PICTURE_WIDTH=4000 \
+	  PICTURE_LEFS="$(PLATFORM_DIR)/lef/fakeram_256x64.lef $(PARTITION_VIEWS)/rdp_channel.lef" \
+	  $(OPENROAD) -no_splash -exit flow/scripts/routed_picture.tcl
+	convert build/rdp_top/routed_full.png -resize 1000x -colors 64 PNG8:$@

@@ -1,9 +1,13 @@
-# Placed top report by sign-off mode
+# Top report by stage and sign-off mode
 
 source $::env(SCRIPTS_DIR)/load.tcl
 source_env_var_if_exists PLATFORM_TCL
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
-read_db $::env(RESULTS_DIR)/3_place.odb
+set stage 3_place
+if {[info exists ::env(REPORT_STAGE)]} {
+  set stage $::env(REPORT_STAGE)
+}
+read_db $::env(RESULTS_DIR)/$stage.odb
 set reports $::env(REPORTS_DIR)
 
 # Time one sign-off mode, func unless REPORT_MODE names another
@@ -15,21 +19,36 @@ if {[info exists ::env(REPORT_MODE)]} {
   set mode $::env(REPORT_MODE)
 }
 set ::env(SIGNOFF_MODE) $mode
+# Time ports against the built tree once there is one
+if {$stage ne "3_place"} {
+  set ::clock_tree_built 1
+}
 read_sdc $::env(SDC_FILE)
 source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
+if {$stage eq "6_final"} {
+  foreach corner {slow fast} {
+    read_spef -corner $corner $::env(RESULTS_DIR)/6_final.spef
+  }
+} elseif {[string match "5_*" $stage]} {
+  estimate_parasitics -global_routing
+} else {
+  estimate_parasitics -placement
+}
+if {$stage ne "3_place"} {
+  set_propagated_clock [all_clocks]
+}
 
 # Report slack by corner
 foreach corner {slow fast} {
   set setup [worst_slack -max -corner $corner]
   set hold [worst_slack -min -corner $corner]
-  puts [format "top report: %s %s setup WNS %.1f ps, hold WNS %.1f ps" $mode $corner $setup $hold]
+  puts [format "top report: $stage %s %s setup WNS %.1f ps, hold WNS %.1f ps" $mode $corner $setup $hold]
 }
-puts [format "top report: %s setup TNS %.1f ps, hold TNS %.1f ps" $mode \
+puts [format "top report: $stage %s setup TNS %.1f ps, hold TNS %.1f ps" $mode \
   [total_negative_slack -max] [total_negative_slack -min]]
-report_checks -path_delay max -corner slow -group_path_count 20 -format end > $reports/3_9_${mode}_setup_ends.rpt
-report_checks -path_delay max -corner slow -group_path_count 5 -fields {fanout cap slew} > $reports/3_9_${mode}_setup_paths.rpt
-report_checks -path_delay min -corner fast -group_path_count 5 > $reports/3_9_${mode}_hold_paths.rpt
+report_checks -path_delay max -corner slow -group_path_count 20 -format end > $reports/${stage}_${mode}_setup_ends.rpt
+report_checks -path_delay max -corner slow -group_path_count 5 -fields {fanout cap slew} > $reports/${stage}_${mode}_setup_paths.rpt
+report_checks -path_delay min -corner fast -group_path_count 5 > $reports/${stage}_${mode}_hold_paths.rpt
 
 # Count cells and utilization of the top rows
 set cells 0

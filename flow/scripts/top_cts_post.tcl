@@ -1,0 +1,222 @@
+# Top clock tree repair
+
+set block [ord::get_db_block]
+
+# Time the tree as built
+set ::clock_tree_built 1
+source $::env(TOP_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+proc arrival {iterm} {
+  return [get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] arrival_max_rise]
+}
+
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+# Find the flops that are to be clocked early
+# These are the top's port registers, the 2,096 output-stage flops among them. Clocked ahead of the
+# partitions' output registers, the hop into the output stage gains hold margin, and the port registers
+# stay within one skew window of each other.
+source [file join [file dirname [info script]] top_early_flops.tcl]
+set early [early_flops $block]
+puts "clock tree: [dict size $early] flops to be clocked early"
+
+proc root_port {net} {
+  while {[llength [$net getBTerms]] == 0} {
+    set driver [driver_of $net]
+    if {$driver eq ""} {
+      return ""
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+    if {$net eq "NULL"} {
+      return ""
+    }
+  }
+  return [[lindex [$net getBTerms] 0] getName]
+}
+
+# Find the register leaf nets of core_clk
+set leaves [dict create]
+set early_leaves [dict create]
+set flop_total 0.0
+set flop_count 0
+foreach inst [$block getInsts] {
+  if {![string match SDF* [[$inst getMaster] getName]]} continue
+  set clock_pin [$inst findITerm CLK]
+  set net [$clock_pin getNet]
+  set driver [driver_of $net]
+  if {$driver eq "" || [root_port $net] ne "core_clk"} continue
+  if {[dict exists $early [$inst getName]]} {
+    dict set early_leaves [$net getName] 1
+  }
+  if {![dict exists $leaves [$net getName]]} {
+    dict set leaves [$net getName] $net
+  }
+  set flop_total [expr {$flop_total + [arrival $clock_pin]}]
+  incr flop_count
+}
+set flop_mean [expr {$flop_total / $flop_count}]
+
+# Find where the partitions clock their registers
+# The view's own insertion delay, averaged over its smallest and largest, is added to each clock pin.
+set view [open $::env(PARTITION_VIEWS)/rdp_channel_slow.lib]
+set text [read $view]
+close $view
+set insertion 0.0
+foreach kind {min max} {
+  set pattern [format {timing_type : %s_clock_tree_path;\s*cell_rise\([^)]*\) \{\s*values\("([0-9.]+)} $kind]
+  regexp $pattern $text -> value
+  set insertion [expr {$insertion + $value / 2.0}]
+}
+set partition_total 0.0
+foreach index {0 1 2 3} {
+  set pin [[$block findInst u_channel_$index] findITerm core_clk]
+  set partition_total [expr {$partition_total + [arrival $pin] + $insertion}]
+}
+set partition_mean [expr {$partition_total / 4.0}]
+puts [format "clock tree: top registers at %.1f ps, partition registers at %.1f ps" $flop_mean $partition_mean]
+
+# Put a delay buffer in front of a clock pin, beside the pin
+proc delay_buffer {block pin name} {
+  set master [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
+  set inst [odb::dbInst_create $block $master $name]
+  lassign [$pin getAvgXY] found x y
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  set net [odb::dbNet_create $block ${name}_net]
+  $net setSigType CLOCK
+  set upper [$pin getNet]
+  $pin disconnect
+  [$inst findITerm A] connect $upper
+  [$inst findITerm Y] connect $net
+  $pin connect $net
+  return $inst
+}
+
+# Delay the ordinary leaves
+# The early flops stay where the tree builder put them, and every other leaf of core_clk gets
+# TOP_DELAY_BUFFERS buffers in front of its driver. The early flops then lead by about that delay.
+set delay_count [expr {[info exists ::env(TOP_DELAY_BUFFERS)] ? $::env(TOP_DELAY_BUFFERS) : 1}]
+set delayed 0
+dict for {name net} $leaves {
+  if {[dict exists $early_leaves $name]} continue
+  set buffer [[driver_of $net] getInst]
+  for {set step 0} {$step < $delay_count} {incr step} {
+    delay_buffer $block [$buffer findITerm A] clock_delay_${delayed}_$step
+  }
+  incr delayed
+}
+estimate_parasitics -placement
+set ordinary_total 0.0
+set ordinary_count 0
+dict for {name net} $leaves {
+  if {[dict exists $early_leaves $name]} continue
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      set ordinary_total [expr {$ordinary_total + [arrival $iterm]}]
+      incr ordinary_count
+    }
+  }
+}
+set ordinary_mean [expr {$ordinary_total / $ordinary_count}]
+puts [format "clock tree: %d ordinary leaves delayed by %d buffers, their registers now at %.1f ps" \
+  $delayed $delay_count $ordinary_mean]
+
+# Delay the partitions to the ordinary registers
+# The tree builder leaves the partitions' registers ahead of the top's. Buffers go in front of each
+# partition clock pin until its registers, by the view, come within half a buffer of the ordinary
+# registers' mean, and the last one is sized to come closest.
+foreach index {0 1 2 3} {
+  set pin [[$block findInst u_channel_$index] findITerm core_clk]
+  set step 0
+  while {[arrival $pin] + $insertion < $ordinary_mean - 15.0 && $step < 12} {
+    delay_buffer $block $pin partition_clock_delay_${index}_$step
+    estimate_parasitics -placement
+    incr step
+  }
+  # Size the last buffer to land closest to the ordinary registers
+  if {$step > 0} {
+    set last [[driver_of [$pin getNet]] getInst]
+    set best_master [[$last getMaster] getName]
+    set best_error [expr {abs([arrival $pin] + $insertion - $ordinary_mean)}]
+    foreach master_name {BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx2_ASAP7_75t_L BUFx4_ASAP7_75t_L} {
+      $last swapMaster [[ord::get_db] findMaster $master_name]
+      estimate_parasitics -placement
+      set error [expr {abs([arrival $pin] + $insertion - $ordinary_mean)}]
+      if {$error < $best_error} {
+        set best_master $master_name
+        set best_error $error
+      }
+    }
+    $last swapMaster [[ord::get_db] findMaster $best_master]
+    estimate_parasitics -placement
+  }
+  puts [format "clock tree: u_channel_%d/core_clk %.1f ps after %d buffers, registers at %.1f ps" \
+    $index [arrival $pin] $step [expr {[arrival $pin] + $insertion}]]
+}
+global_connect
+
+# Hang each log macro clock pin on the nearest ordinary leaf, through a buffer of its own
+# The macros stand up to 80 um from the band's leaf drivers. On the leaf net itself that wire slowed the
+# clock of the leaf's flops to 90 ps at TT, so a buffer beside the leaf driver, fed like it, drives the macro.
+set macro_index 0
+foreach iterm $::macro_clock_pins {
+  lassign [$iterm getAvgXY] found pin_x pin_y
+  set best ""
+  set best_distance 0
+  dict for {name net} $leaves {
+    if {[dict exists $early_leaves $name]} continue
+    lassign [[driver_of $net] getAvgXY] found x y
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  set leaf_driver [[driver_of $best] getInst]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_R] log_clock_buffer_$macro_index]
+  lassign [$leaf_driver getLocation] x y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  set net [odb::dbNet_create $block log_clock_$macro_index]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect [[$leaf_driver findITerm A] getNet]
+  [$buffer findITerm Y] connect $net
+  $iterm connect $net
+  puts "clock tree: [[$iterm getInst] getName]/clk driven beside [$leaf_driver getName], [format %.1f [expr {$best_distance / 1000.0}]] um away"
+  incr macro_index
+}
+global_connect
+
+# Time ports against the moved tree
+source $::env(TOP_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Repair setup with scan_en held low
+# The flow's own mode leaves scan_en free at the 0.833 ns period, a case that no sign-off mode has.
+set_case_analysis 0 [get_ports scan_en]
+repair_timing_helper -setup
+unset_case_analysis [get_ports scan_en]
+
+# Repair hold with scan_en free, so that shift paths get repaired too
+repair_timing_helper -hold
+
+# Fence the TSV hold buffers into the north strip
+source [file join [file dirname [info script]] top_strip_hold.tcl]
+fence_strip_hold $block
+
+# Legalize and report
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+report_worst_slack -max
+report_worst_slack -min
