@@ -134,3 +134,14 @@ runs/rdp_channel_routed.png: $(CHANNEL_RESULTS)/6_final.def flow/scripts/routed_
 include flow/rdp_top/top.mk
 include tests/checks.mk
 include tests/ci.mk
+
+# Every level from the RTL to GDS, then sign-off and the project's own checks
+# Each level's figures are recorded in runs/signoff.csv, which is committed after a change that moves them.
+.PHONY: signoff
+signoff: $(MACRO_POWER_DIR)/fakeregfile_64x64.lib $(MACRO_POWER_DIR)/fakeram_256x64.lib
+	$(MAKE) route-channel views-channel
+	signoff run signoff/rdp_channel.toml --out build/so/rdp_channel -j 8 --record
+	$(MAKE) place-top
+	$(MAKE) route-top eco-top bumps-top
+	signoff run signoff/rdp_top.toml --out build/so/rdp_top -j 8 --record
+	$(MAKE) check-targets check-scan check-xprop flat-timing

@@ -136,3 +136,21 @@ Checks named in lower case (``gatesim``, ``power``, ``ir``, ``electrical``, ``pl
      - Each reset synchronizer keeps an asynchronously cleared pair of flops and adds two ordinary flops, so the assertion is synchronized too.
      - ``crossings`` (reset scheme) on the final netlist, not yet run. RTL simulation cannot show this case.
      - open
+   * - M1
+     - Found by the Murphi message model: a spurious burst, such as one whose SID lanes were corrupted (group 8 has no parity), reaches a SID's head slot at exactly its ``SID_LATENCY`` and leaves unpoisoned with foreign data.
+     - medium
+     - None in the design, because the TSV word carries no sequence tag and group 8 no parity. The case is stated as undetected in "Sajama-RDP interface", section "Read issue and release".
+     - Murphi message model (a variant without the waiver finds it in 576 states)
+     - open, listed
+   * - M2
+     - Found by the Murphi message model: a spurious burst claims a head slot, which is poisoned as ``TIMING``, and the late genuine burst of that slot then claims the next slot at its exact ``SID_LATENCY`` and leaves unpoisoned.
+     - medium
+     - None, for the same reason as M1. Stated as undetected in the specification.
+     - Murphi message model
+     - open, listed
+   * - M3
+     - Found by the Murphi message model: a core die returns a burst for a refused issue after the pseudo-channel was enabled again, and the burst claims a new read's slot at its latency.
+     - low
+     - The specification requires core dies to return bursts only for accepted issues and tells firmware to reset the core side after a refusal before it enables the pseudo-channel again.
+     - Murphi message model
+     - open, listed

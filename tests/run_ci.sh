@@ -32,9 +32,15 @@ signoff_step() {
     step "$name" bash -c 'signoff run "$@" && tail -n 1 "$0" | grep -Eq "SIGNOFF (PASS|OPEN|PARTIAL)"' "build/ci/$name.log" "$@"
 }
 
-# Function of both levels
-signoff_step top_function signoff/rdp_top.toml --only lock,design,bench,mutants --out build/ci/so_top_function -j 8
-signoff_step channel_function signoff/rdp_channel.toml --only lock,design,bench --out build/ci/so_channel_function -j 8
+# Function of the top, with coverage and mutants, beside the rest
+echo "ci: top_function: started in the background"
+start_top=$SECONDS
+( signoff run signoff/rdp_top.toml --only lock,design,bench,coverage,mutants --out build/ci/so_top_function -j 6 \
+    > build/ci/top_function.log 2>&1 ) &
+top_job=$!
+
+# Function of the partition where it stands in the top
+signoff_step channel_function signoff/rdp_channel.toml --only lock,design,bench,coverage,mutants --out build/ci/so_channel_function -j 6
 
 # Partition flow to placement, with its gate
 step channel_flow make ci-channel
@@ -43,8 +49,21 @@ step floorplan_check make check-floorplan
 step floorplan_check_fails make check-floorplan-bad
 
 # Early sign-off of both levels
-signoff_step channel_early signoff/rdp_channel.toml --early build/rdp_channel/placed.def --out build/ci/so_channel_early -j 8
-signoff_step top_early signoff/rdp_top.toml --early build/synth/rdp_top/synth.v --out build/ci/so_top_early -j 8
+signoff_step channel_early signoff/rdp_channel.toml --early build/rdp_channel/placed.def --out build/ci/so_channel_early -j 4
+step top_synthesis make synth-top
+signoff_step top_early signoff/rdp_top.toml --early build/synth/rdp_top/synth.v --out build/ci/so_top_early -j 4
+
+# Collect the top's function run
+wait $top_job
+if tail -n 1 build/ci/top_function.log | grep -Eq "SIGNOFF (PASS|OPEN|PARTIAL)"; then
+    passed=$((passed + 1))
+    echo "ci: top_function: passed in $((SECONDS - start_top)) s"
+else
+    failed=$((failed + 1))
+    failures+=("top_function")
+    echo "ci: top_function: FAILED, last lines of build/ci/top_function.log:"
+    tail -n 15 build/ci/top_function.log | sed 's/^/    /'
+fi
 
 if [ ${#failures[@]} -gt 0 ]; then
     echo "ci: failed steps: ${failures[*]}"

@@ -24,9 +24,10 @@ export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export GDS_ALLOW_EMPTY = fake.*
 
 # Floorplan
-# The core holds 497 rows of 0.27 um and 1507 sites of 0.054 um, inside a margin of 0.54 um that keeps the M5 straps clear of the edge pins.
-export DIE_AREA = 0 0 82.458 135.27
-export CORE_AREA = 0.54 0.54 81.918 134.73
+# The core holds 497 rows of 0.27 um and 1600 sites of 0.054 um, inside a margin of 0.54 um that keeps the M5 straps clear of the edge pins.
+# Its 11,594 um2 put the routed cells and macros of the first routed run (6,021 um2) at 52%.
+export DIE_AREA = 0 0 87.48 135.27
+export CORE_AREA = 0.54 0.54 86.94 134.73
 # The macro placer keeps cells off the macros by MACRO_PLACE_HALO even when the macros are already fixed, so it matches the row halo.
 export MACRO_PLACE_HALO = 1 1
 export MACRO_ROWS_HALO_X = 1.0

@@ -29,11 +29,11 @@ export ADDITIONAL_GDS = $(PARTITION_GDS)
 export GDS_ALLOW_EMPTY = fake.*
 
 # Floorplan
-# The core is 604 rows of 0.27 um by 7069 sites of 0.054 um inside a margin of 1.08 um. It holds the
-# 34 um west column, four partitions of 82.458 x 135.27 um on a pitch of 86.832 um, the 24 um band
+# The core is 604 rows of 0.27 um by 7426 sites of 0.054 um inside a margin of 1.08 um. It holds the
+# 34 um west column, four partitions of 87.48 x 135.27 um on a pitch of 91.584 um, the 24 um band
 # below them and the 3 um strip above them.
-export DIE_AREA = 0 0 383.886 165.24
-export CORE_AREA = 1.08 1.08 382.806 164.16
+export DIE_AREA = 0 0 403.164 165.24
+export CORE_AREA = 1.08 1.08 402.084 164.16
 export MACRO_ROWS_HALO_X = 2.3
 export MACRO_ROWS_HALO_Y = 0.54
 export FOOTPRINT_TCL = $(PROJECT_DIR)/flow/scripts/top_floorplan.tcl
