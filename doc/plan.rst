@@ -431,6 +431,18 @@ This follows the parallel transfer of fuse data in "Novel Fuse Scheme with a Sho
 ``fuse_*`` is captured at the east end of the band and piped west to each partition's ``map_*`` pins, with as many flop stages as the 300 ps input budget of ``map_*`` needs.
 The protocol is given in "Sajama-RDP interface", section "Lane-map load".
 
+RTL freeze
+----------
+
+The RTL is frozen at the commit that resized the partition, and later changes to it need the same review as the plan.
+The first routed partition, on a core of 81.4 x 134.19 um, held 4,149 um² of standard cells (taps, clock and repair cells included) and 1,873 um² of macros (estimate), which is 55.5% and above the 52% target.
+The core was therefore resized to (4,149 + 1,873) / 0.52 = 11,580 um², rounded up to 1,600 sites of 0.054 um, which gives 86.4 x 134.19 um and 51.9%.
+With the margin of 0.54 um that keeps the M5 straps clear of the edge pins, a partition is 87.48 x 135.27 um.
+
+The top places the partitions on a pitch of 91.584 um, a multiple of the 0.432 um grid on which their rows and tracks line up with the top's, so the channels are 4.104 um wide.
+The die is 403.164 x 165.24 um (2.4:1), made of the 34 um west column with its row halo, the four partitions and three channels, a margin of 2.3 um on the east, the 24.3 um band and the 3 um strip.
+This outline is the one that joins the limits as the die area (66,619 um²).
+
 Reorder depth
 -------------
 
@@ -438,6 +450,7 @@ Reorder depth
 The four ``fakeregfile_64x64`` macros of a pseudo-channel hold 64 slots of 256 bits, so a smaller depth only saves the slot metadata flops and lowers the largest legal RL to ``ROB_DEPTH`` + 4.
 A depth above 64 needs a second set of macros and breaks the count of 34 SRAMs.
 The depth is set after the first synthesis, from its cell counts and the placed utilization in ``runs/``.
+The first synthesis gave 17,995 cells for a partition at depth 64 (21,964 with the registers kept for sign-off's checks) and 16,045 for the top logic, against estimates of 24,000 and 14,000, so the depth stays at 64, which is the nearest to the estimate within the range.
 When you change ``ROB_DEPTH``, check that the RL values that firmware programs stay within the legal range.
 
 Scan

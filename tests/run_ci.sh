@@ -48,8 +48,10 @@ step channel_equivalence make equiv-channel-placed
 step floorplan_check make check-floorplan
 step floorplan_check_fails make check-floorplan-bad
 
-# Early sign-off of both levels
+# Early sign-off of both levels, the top on a netlist synthesized against the routed partition's views
+step macro_power_views make build/lib/power/fakeregfile_64x64.lib build/lib/power/fakeram_256x64.lib
 signoff_step channel_early signoff/rdp_channel.toml --early build/rdp_channel/placed.def --out build/ci/so_channel_early -j 4
+step channel_views make route-channel views-channel
 step top_synthesis make synth-top
 signoff_step top_early signoff/rdp_top.toml --early build/synth/rdp_top/synth.v --out build/ci/so_top_early -j 4
 
