@@ -69,6 +69,16 @@ Area counts standard cells with taps and the eight macros (1,873 um2), over the 
      - 6,066
      - 55.5%
      - 30,085
+   * - ``channel_freeze_1``
+     - routed, 0 DRC, SIGNOFF PASS
+     - 86.4 x 134.19
+     - +34.0
+     - 0
+     - +8.5
+     - 0
+     - 6,033
+     - 52.4%
+     - 28,769
    * - ``rdp_top_place_1``, first run
      - detailed placement
      - 381.73 x 163.08

@@ -7,7 +7,9 @@ import os
 import re
 import sys
 
-UTILIZATION_LIMIT = 52.0
+UTILIZATION_TARGET = 52.0
+# The target is a design point, so the routed figure must round to it
+UTILIZATION_TOLERANCE = 0.5
 SLVT_LIMIT = 32.0
 CHANNEL_LIMIT = 12.0
 LATENCY_LIMIT = 8
@@ -127,10 +129,10 @@ def check_utilization(args, sizes):
     say(f"{cells} standard cells of {cell_area:.0f} um2 and {macros} macros of {macro_area:.0f} um2 "
         f"in a core of {core_area:.0f} um2")
     text = f"partition {utilization:.2f}%"
-    if utilization > UTILIZATION_LIMIT:
-        fail(item, f"{text}, above {UTILIZATION_LIMIT}%")
+    if abs(utilization - UTILIZATION_TARGET) >= UTILIZATION_TOLERANCE:
+        fail(item, f"{text}, not within {UTILIZATION_TOLERANCE} points of {UTILIZATION_TARGET}%")
     else:
-        say(f"PASS {item}: {text}, limit {UTILIZATION_LIMIT}%")
+        say(f"PASS {item}: {text}, target {UTILIZATION_TARGET}%")
 
 
 def flavours(path):
