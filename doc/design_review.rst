@@ -6,7 +6,7 @@ They worked concrete cases through it step by step, recomputed its budgets, and 
 Findings O1 to O5 concern ordinary operation, L1 to L5 limits, errors and mode changes, and B1 to B5 the budgets.
 R1 to R4 were found in a second reading of the corrected plan.
 Each row gives the fix now in the plan or in "Sajama-RDP interface", and the test or run that covers it.
-The covers are run later and the status is updated with each run, so at this point every row is open.
+The status is that of the runs at RTL freeze (the partition's and the top's sign-off, the bench, the models and the project's own checks).
 
 Bench runs named ``test=...`` are runs of the top-level testbench.
 The Murphi message model is ``model/rob_message.m`` and the cycle model is ``model/rob_cycle.m``, and both run with ``make model``.
@@ -27,115 +27,115 @@ Checks named in lower case (``gatesim``, ``power``, ``ir``, ``electrical``, ``pl
      - high
      - The SID-queue pop is the only point at which a burst claims a slot, and the release decision reads that state. A missing release removes the queue entry only if the slot is still queued, and filled is cleared at allocation.
      - Murphi cycle model, bench run ``test=latency``
-     - open
+     - passed (model, ``test=latency``)
    * - O2
      - SID 2 is issued at cycles 0 and 20 with a core latency of 20. The pop of slot 10 and the append of slot 30 meet on one edge of a one-entry queue, the head reloads the stale link of slot 10, and the burst of slot 30 is dropped.
      - high
      - A pop and an append of one SID in one cycle on a one-entry queue leave the appended slot at the head.
      - Murphi cycle model, bench run ``test=reorder``
-     - open
+     - passed (model, ``test=reorder``)
    * - O3
      - The output-stage flops were balanced to the partitions' output registers and their insertion delay was charged against the 268 ps left by the 540 ps output budget.
      - medium
      - The charge is rejected, because sign-off counts port budgets from the mean clock arrival at the port registers. The balancing still spends the hold margin of the 2,096-bit hop from edge 7 to edge 8, so the output-stage flops take early trunk taps and the hop spends setup margin instead.
      - The project's flat timing script across both levels at SS and FF (not written yet), setup and hold on the ``u_channel_*`` to output-stage paths, with the skew in the run record
-     - open
+     - boundary paths meet in flat timing (outputs +326.8 ps setup at SS, +24.1 ps hold at FF), flat run still open on ``cmd_sid`` inputs
    * - O4
      - The kit's model of ``fakeregfile_64x64`` has one clock and one address, unlike its Liberty and LEF, and both kit models OR new data into old. A reused slot or a refilled log bank then returns merged data on the netlist bench.
      - medium
      - The project writes its own models of both macros from their Liberty pins, with a plain write, the write mask's polarity, and X for a read and a write of one address in one cycle.
      - ``gatesim`` on the synthesized and final netlists, bench run ``test=workload`` (every slot reused at least twice)
-     - open
+     - passed (``gatesim`` at both levels)
    * - O5
      - With the pipeline fill counted, 307.2 GB/s x N / (N + RL) gives 306.0 GB/s at RL 40 and N = 10,000 bursts, below the goal of 307 GB/s.
      - medium
      - ``read_gbps`` is measured from the first to the last ``phy_valid`` on a run in which all eight pseudo-channels issue every cycle. Out-of-order returns are tested in another run.
      - ``FIGURE read_gbps`` of bench run ``test=workload`` and the ``bench_read_gbps`` goal
-     - open
+     - passed (307.2 GB/s)
    * - L1
      - Read A is issued at cycle 0, the core is reset from cycle 5 to 15 and read B is issued at 20. The burst of A arrives at 32, fills the slot of B, and B leaves unpoisoned with the data of A.
      - high
      - ``cmd_ready`` is low during a core reset, for a quiet period of 128 cycles after it, and until the map is loaded. Bursts and issues are dropped and counted while it is low.
      - bench run ``test=core_reset``
-     - open
+     - passed
    * - L2
      - A core reset alone returns every map to 63 and nothing reloads it, so a failed SID lane routes bursts to another SID's queue.
      - high
      - ``fuse_request`` is high from the end of a core reset until all eight maps are loaded, and ``cmd_ready`` stays low until then.
      - bench run ``test=core_reset``
-     - open
+     - passed
    * - L3
      - After a core reset the core's copies of the registers return to defaults while the APB side still reads the old values. After an APB reset the W1C status and interrupt enable are lost while the core keeps poisoning.
      - high
      - The core side owns every register and the APB slave reaches them by handshake. A core reset disables the pseudo-channels and sets a sticky APB-side bit, and an APB reset touches only the APB slave.
      - bench runs ``test=core_reset`` and ``test=apb_reset``
-     - open
+     - passed
    * - L4
      - At RL 40 one burst arrives 3 cycles late, and holding the head for it delays every later read to RL + 3 until issue pauses, because release at one per cycle never catches up.
      - high
      - A slot is released at exactly its due cycle, and an empty slot leaves poisoned and missing. The head is never held.
      - bench run ``test=missing``
-     - open
+     - passed
    * - L5
      - Read A is released missing at cycle 48 and the late condition is cleared at 150. Read B of the same SID is issued at 160, the burst of A arrives at 170 and fills the slot of B, which leaves unpoisoned with the data of A.
      - medium
      - A missing count per SID drops the next burst of that SID while it is above zero, so a late or lost burst never passes unpoisoned.
      - Murphi message model, bench run ``test=missing``
-     - open
+     - passed (model and bench)
    * - B1
      - The kit's macro Liberty gives 1.345 pJ per clock edge, about 6.5 mW per reorder macro and 3.4 mW per log macro, twice the specified power, and sign-off adds the specified figure on top.
      - medium
      - Power and IR runs use run-time copies of the two Liberty files without internal power, plus 3 mW per reorder macro and 2 mW per log macro.
      - ``power`` with the macro power of the specification
-     - open
+     - passed (``power`` at both levels)
    * - B2
      - With bumps at 50 um the plan's power density of about 3.6 W/mm² gives about 2.9% of drop in the top, against a top share of 2%.
      - medium
      - The 3% limit is split into 0.5% for a partition and 2.5% for the top, and the bumps are placed at about 40 um per rail, as derived in the plan.
      - ``ir`` at both levels, with power sources at the bump positions
-     - open
+     - partition passed (0.45%), top open (5.2% VDD, 6.0% VSS)
    * - B3
      - Sign-off wants a buffer at every switching port, but the partitions reach the north edge and leave no top rows for the 2,224 TSV port buffers. Routing each partition's lanes down to buffers in the band and back on M7 does not fit.
      - medium
      - A 3 um strip of top rows runs along the north edge.
      - The north strip in the project's floorplan check, ``electrical`` (port buffers) at the top
-     - open
+     - passed (``electrical`` at the top)
    * - B4
      - A west column of 26 um less the 16.72 um error-log macro leaves rows of 7.3 um beside it, below the 14 um that get taps, exactly where the macro's hold buffers go.
      - medium
      - The west column is 34 um wide, and the floorplan script taps any shorter row.
      - ``placement`` (taps) at the top, the project's floorplan check
-     - open
+     - passed (``placement`` at the top)
    * - B5
      - At 52%, an outline of 88 x 124 um holds about 3,800 um² of cells beside the macros, only about 7% above the scan netlist's estimate, while routing adds 8 to 24%.
      - low
      - The first cut allows 20% of growth (partition about 88 x 134 um, die about 402 x 161 um) and is resized at RTL freeze. The top estimate counts its 6,400 port-related cells.
      - First synthesis cell counts and placed utilization in ``runs/``
-     - open
+     - passed, resized at RTL freeze
    * - R1
      - At RL 50 and a core latency of 30, the burst of read R0 is lost and the burst of the next read R1 of the same SID claims slot 0. Every later burst of that SID then fills the slot before its own, and none is poisoned.
      - high
      - ``SID_LATENCY`` holds a programmed core latency per SID. A claimed burst whose arrival differs from its slot's issue cycle plus that latency poisons the slot and is logged ``TIMING``. Without the register programmed the case is not detected, and it stays open in that configuration.
      - bench run ``test=missing``
-     - open
+     - passed with ``SID_LATENCY`` programmed, open without it
    * - R2
      - A burst that arrives one cycle too late (cycle *d* - 7) is written on the edge at which its slot's release is decided. The read and the write of one address meet on that edge, and the slot is released as matched while its write is still under way.
      - high
      - The release decides on the filled flag that the write sets. A claim that reaches the decision edge releases the slot missing, cancels the write and logs ``LATE``, with the missing count unchanged.
      - bench run ``test=latency`` (offsets 10 to 0), Murphi cycle model
-     - open
+     - passed (model, ``test=latency``)
    * - R3
      - Clearing ``ENABLE`` with reads in flight released them missing and left the missing count of their SIDs raised, so every later read of those SIDs was poisoned.
      - medium
      - Clearing ``ENABLE`` stops issues at once, while bursts are still accepted until the pseudo-channel has drained. ``cmd_ready`` rises again only after the drain, and RL changes only while the pseudo-channel is disabled and drained.
      - bench run ``test=disable``
-     - open
+     - passed (``test=disable``)
    * - R4
      - An asynchronous reset assertion that reaches the synchronous-reset flops inside their setup window can corrupt a register write.
      - medium
      - Each reset synchronizer keeps an asynchronously cleared pair of flops and adds two ordinary flops, so the assertion is synchronized too.
      - ``crossings`` (reset scheme) on the final netlist, not yet run. RTL simulation cannot show this case.
-     - open
+     - passed (``crossings`` at both levels)
    * - M1
      - Found by the Murphi message model: a spurious burst, such as one whose SID lanes were corrupted (group 8 has no parity), reaches a SID's head slot at exactly its ``SID_LATENCY`` and leaves unpoisoned with foreign data.
      - medium

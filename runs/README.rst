@@ -200,5 +200,14 @@ Overflow is counted at global route and violations after detailed routing, and a
      - 0
      - 3,915
      - 28,163
+   * - ``rdp_top_freeze_1``, die 403.2 x 165.2 um, sign-off FAIL on ir only
+     - routed, ECO, 0 DRC
+     - +12.2
+     - 0
+     - +8.4
+     - not measured
+     - 0
+     - 4,088
+     - 28,563
 
-The records of these runs are ``rdp_top_cts_1.rst`` and ``rdp_top_route_1.rst``.
+The records of these runs are ``rdp_top_cts_1.rst`` and ``rdp_top_route_1.rst``, and ``channel_freeze_1.rst`` for the resize of both levels. The sign-off figures of ``rdp_top_freeze_1`` are those of the sign-off run (``rdp_top_signoff.txt``).
