@@ -3,8 +3,8 @@
 CHECK_TIMEOUT ?= 1200
 
 # Simulation with its log kept and its exit status passed on
-# Call as $(call poppy_check,LOG,TOP,OPTIONS,SOURCES,PLUSARGS); the kit's specify warnings are left out of the screen.
-define poppy_check
+# Call as $(call simulate_check,LOG,TOP,OPTIONS,SOURCES,PLUSARGS); the kit's specify warnings are left out of the screen.
+define simulate_check
 	mkdir -p $(dir $(1))
 	( timeout $(CHECK_TIMEOUT) poppy sim $(3) --threads $(NUM_CORES) --seed 1 --top $(2) $(4) $(5); \
 	  echo $$? > $(1).status ) 2>&1 | tee $(1) | grep -v "ifnone takes a simple path" || true
@@ -14,5 +14,5 @@ define poppy_check
 endef
 
 # Four-state run of RTL, and of netlists without timing checks
-POPPY_RTL :=
-POPPY_GATES := -nospecify
+SIM_RTL_OPTIONS :=
+SIM_GATE_OPTIONS := -nospecify
