@@ -58,7 +58,7 @@ check-scan: $(SCAN_DIR_CHECK)/cells.v
 	python3 tests/scan_shift/chains.py --top rdp_top --chains 37 \
 	  --lengths $(SCAN_DIR_CHECK)/lengths.hex --inversions $(SCAN_DIR_CHECK)/inversions.hex \
 	  $(TOP_NETLIST) $(CHANNEL_NETLIST)
-	$(call poppy_check,$(SCAN_LOG),scan_top_tb,$(POPPY_GATES),tests/scan_shift/scan_top_tb.sv \
+	$(call simulate_check,$(SCAN_LOG),scan_top_tb,$(SIM_GATE_OPTIONS),tests/scan_shift/scan_top_tb.sv \
 	  $(SCAN_DIR_CHECK)/cells.v tb/models/fakeregfile_64x64.v tb/models/fakeram_256x64.v \
 	  $(TOP_NETLIST) $(SCAN_CHANNEL_SIM),+lengths=$(SCAN_DIR_CHECK)/lengths.hex +inversions=$(SCAN_DIR_CHECK)/inversions.hex)
 
@@ -90,9 +90,9 @@ XPROP_MODELS := tb/models/fakeregfile_64x64.v tb/models/fakeram_256x64.v
 
 check-xprop: $(SCAN_DIR_CHECK)/cells.v
 	$(call need,check-xprop,$(XPROP_TOP_NETLIST) $(XPROP_CHANNEL_NETLIST))
-	$(call poppy_check,$(XPROP_DIR)/rtl.log,xprop_tb,$(POPPY_RTL),tests/xprop/xprop_tb.sv \
+	$(call simulate_check,$(XPROP_DIR)/rtl.log,xprop_tb,$(SIM_RTL_OPTIONS),tests/xprop/xprop_tb.sv \
 	  $(sort $(TOP_RTL) $(CHANNEL_RTL)) $(XPROP_MODELS),+label=rtl)
-	$(call poppy_check,$(XPROP_LOG),xprop_tb,$(POPPY_GATES),tests/xprop/xprop_tb.sv \
+	$(call simulate_check,$(XPROP_LOG),xprop_tb,$(SIM_GATE_OPTIONS),tests/xprop/xprop_tb.sv \
 	  $(SCAN_DIR_CHECK)/cells.v $(XPROP_MODELS) $(XPROP_TOP_NETLIST) $(XPROP_CHANNEL_NETLIST),+label=netlist)
 
 # Top netlist with core_rst_n cut inside
@@ -129,7 +129,7 @@ TARGETS_DIR := $(CHECK_DIR)/targets
 LATENCY_LOG ?= $(TARGETS_DIR)/latency.log
 
 $(TARGETS_DIR)/latency.log: $(sort $(TOP_RTL) $(CHANNEL_RTL)) tb/rdp_tb.sv tb/rdp_ref_model.sv
-	$(call poppy_check,$@,rdp_tb,$(POPPY_RTL),$(XPROP_MODELS) $(sort $(TOP_RTL) $(CHANNEL_RTL)) \
+	$(call simulate_check,$@,rdp_tb,$(SIM_RTL_OPTIONS),$(XPROP_MODELS) $(sort $(TOP_RTL) $(CHANNEL_RTL)) \
 	  tb/rdp_ref_model.sv tb/rdp_tb.sv,+test=latency)
 
 define run_targets
