@@ -101,6 +101,15 @@ define write_views
 	  RUN_SCRIPT=$(CURDIR)/flow/scripts/channel_views.tcl RUN_LOG_NAME_STEM=views_$(2) run
 endef
 
+# Hand-off session of one level on the router, with the flow's libraries and LEFs
+# Call as $(call handoff_session,NAME,WORK,SCRIPT,STEM,SETTINGS); SETTINGS are the variables that SCRIPT reads, and the log is WORK/STEM.log.
+define handoff_session
+	mkdir -p $(2)
+	$(ORFS_MAKE) DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk WORK_HOME=$(abspath $(2)) $(5) \
+	  RUN_SCRIPT=$(CURDIR)/$(3) RUN_LOG_NAME_STEM=$(4) run > $(2)/$(4).log 2>&1 || (tail -20 $(2)/$(4).log; exit 1)
+	grep "^handoff" $(2)/$(4).log
+endef
+
 # Equivalence of a routed level to its RTL, scan held off
 # Call as $(call equiv_level,NAME,SOURCES)
 define equiv_level
