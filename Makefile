@@ -135,6 +135,9 @@ include flow/rdp_top/top.mk
 include tests/checks.mk
 include tests/ci.mk
 
+# Hand-off views of both levels, from their signed-off databases
+include flow/handoff.mk
+
 # Every level from the RTL to GDS, then sign-off and the project's own checks
 # Each level's figures are recorded in runs/signoff.csv, which is committed after a change that moves them.
 .PHONY: signoff
