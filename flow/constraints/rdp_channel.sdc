@@ -46,15 +46,24 @@ set outside [at_mean_arrival core_clk]
 
 # Port groups
 set tsv_inputs [get_ports {tsv_lane[*]}]
-set band_inputs [get_ports {rst_n map_* burst_open[*] cmd_* cfg_* scan_en scan_in[*]}]
-set band_outputs [all_outputs]
+set scan_inputs [get_ports {scan_in[*]}]
+set scan_outputs [get_ports {scan_out[*]}]
+set band_inputs [get_ports {rst_n map_* burst_open[*] cmd_* cfg_* scan_en}]
+set band_outputs [get_ports {phy_* busy[*] burst_dropped[*] rec_*}]
 
+# Scan and TSV ports pass the band to a top pin without a register, so each budget is the top pin's plus
+# the band's share: 333 + 217 ps for scan in func, and 1 ns of band on the 4 ns top budget in shift.
 if {$mode eq "shift"} {
   set port_budget [expr {0.4 * $core_period}]
-  set_input_delay {*}$outside -max $port_budget $tsv_inputs
+  set through_budget [expr {$port_budget + 1000}]
+  set_input_delay {*}$outside -max $through_budget $tsv_inputs
   set_input_delay {*}$outside -min 0 $tsv_inputs
+  set_input_delay {*}$outside -max $through_budget $scan_inputs
+  set_input_delay {*}$outside -min 0 $scan_inputs
   set_input_delay {*}$outside -max $port_budget $band_inputs
   set_input_delay {*}$outside -min 0 $band_inputs
+  set_output_delay {*}$outside -max $through_budget $scan_outputs
+  set_output_delay {*}$outside -min 0 $scan_outputs
   set_output_delay {*}$outside -max $port_budget $band_outputs
   set_output_delay {*}$outside -min 0 $band_outputs
 } else {
@@ -70,6 +79,12 @@ if {$mode eq "shift"} {
   # TSV lanes carry the top pin's 415 ps plus the north-strip buffer and its wire
   set_input_delay {*}$outside -max 480 $tsv_inputs
   set_input_delay {*}$outside -min $tsv_min $tsv_inputs
+
+  # Scan ports carry the top pin's 333 ps plus up to 320 um of band to the west edge
+  set_input_delay {*}$outside -max 550 $scan_inputs
+  set_input_delay {*}$outside -min $band_min $scan_inputs
+  set_output_delay {*}$outside -max 550 $scan_outputs
+  set_output_delay {*}$outside -min 0 $scan_outputs
 
   # Band flops just south of the partition
   set_input_delay {*}$outside -max 300 $band_inputs
