@@ -12,11 +12,12 @@ add_pdn_stripe -grid top -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 10.8 -offset 2.0
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 1.0
-add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.256 -pitch 10.8 -offset 3.0
+add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.256 -pitch 5.4 -offset 3.0
 
-# Power-only layers, fed at the bumps on M9
-add_pdn_stripe -grid top -layer M8 -width 1.6 -pitch 20.0 -offset 4.0
-add_pdn_stripe -grid top -layer M9 -width 1.6 -pitch 20.0 -offset 5.0
+# Power-only mesh, fed at the bumps on M9
+# Straps of 2 um, the layers' widest, need 1 um of spacing, so each rail takes a third of M8 and M9.
+add_pdn_stripe -grid top -layer M8 -width 2.0 -spacing 1.0 -pitch 6.0 -offset 1.0
+add_pdn_stripe -grid top -layer M9 -width 2.0 -spacing 1.0 -pitch 6.0 -offset 1.0
 
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
@@ -30,9 +31,14 @@ add_pdn_connect -grid top -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 
 # Partitions
-# Each partition brings its own grid with M5 straps as pins, which the top's M6 straps join from above.
+# Each partition brings its own grid with M5 straps as pins, which M6 straps of this grid join from above.
+# Sign-off draws a hardened block's current at the middle of each supply pin, so a pair of the widest
+# M6 straps crosses the partition there, VDD over the middle of the VDD pins and VSS just below it.
 define_pdn_grid -macro -name partition -cells rdp_channel -voltage_domains CORE -halo 0
+add_pdn_stripe -grid partition -layer M6 -width 0.288 -spacing 0.11 -pitch 5.4 -offset 5.192 -starts_with GROUND
+add_pdn_stripe -grid partition -layer M6 -width 0.544 -spacing 0.1 -pitch 5.4 -offset 67.220 -number_of_straps 1 -starts_with GROUND
 add_pdn_connect -grid partition -layers {M5 M6}
+add_pdn_connect -grid partition -layers {M6 M7} -cut_pitch 0.078
 
 # Error-log macros
 # Their supply pins are M4 rails, which M5 straps over the macro pick up.
