@@ -196,6 +196,92 @@ foreach iterm $::macro_clock_pins {
 }
 global_connect
 
+# Clock the issue capture flops from an input tap
+# Against the early reference of the top's port registers, a cmd input is valid at the capture flop from
+# about 220 ps to 335 ps of SS clock arrival with no hold buffer, and flat timing's later reference sits
+# at the low end of that window. A leaf tap lands outside it, and the hold buffers it then needs cost
+# 2.5 ps of setup at SS for each ps of hold at FF. Each channel port's capture flops therefore get a
+# buffer of their own, fed from the tree node that brings them closest to INPUT_TAP_PS.
+set input_target [expr {[info exists ::env(INPUT_TAP_PS)] ? $::env(INPUT_TAP_PS) : 280.0}]
+set capture_pins [get_fanout -flat -endpoints_only -from [get_ports {cmd_valid* cmd_sid*}]]
+set groups [dict create]
+foreach pin $capture_pins {
+  regsub {/[^/]+$} [get_full_name $pin] "" name
+  set inst [$block findInst $name]
+  if {$inst eq "NULL" || ![string match SDF* [[$inst getMaster] getName]]} continue
+  if {![regexp {^g_channel\\?\[([0-9]+)\\?\]} $name -> port_index]} continue
+  dict set groups $port_index $name $inst
+}
+
+# Collect the tree's buffers with their output arrival
+set taps {}
+foreach inst [$block getInsts] {
+  if {![string match BUF* [[$inst getMaster] getName]]} continue
+  set output [$inst findITerm Y]
+  set net [$output getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} continue
+  lassign [$output getAvgXY] found x y
+  lappend taps [list $net [arrival $output] $x $y]
+}
+
+set tap_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
+dict for {port_index members} $groups {
+  # Find the middle of the group
+  set sum_x 0.0
+  set sum_y 0.0
+  dict for {name inst} $members {
+    lassign [$inst getLocation] x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  set count [dict size $members]
+  set centre_x [expr {round($sum_x / $count)}]
+  set centre_y [expr {round($sum_y / $count)}]
+
+  # Pick the node within 60 um whose arrival, plus about 30 ps for the new buffer, is nearest the target
+  # A far node would also slow its own sinks through the longer wire, so distance costs 1 ps a micron.
+  set best ""
+  set best_cost 0.0
+  foreach tap $taps {
+    lassign $tap net time x y
+    set distance [expr {(abs($x - $centre_x) + abs($y - $centre_y)) / 1000.0}]
+    if {$distance > 60.0} continue
+    set cost [expr {abs($time + 30.0 - $input_target) + $distance}]
+    if {$best eq "" || $cost < $best_cost} {
+      set best $net
+      set best_cost $cost
+    }
+  }
+
+  if {$best eq ""} {
+    error "clock tree: no tree node found for the issue capture flops of channel port $port_index"
+  }
+
+  # Hang the group on a new buffer at its middle
+  set buffer [odb::dbInst_create $block $tap_master input_clock_buffer_$port_index]
+  $buffer setLocation $centre_x $centre_y
+  $buffer setPlacementStatus PLACED
+  set net [odb::dbNet_create $block input_clock_$port_index]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $best
+  [$buffer findITerm Y] connect $net
+  dict for {name inst} $members {
+    set clock_pin [$inst findITerm CLK]
+    $clock_pin disconnect
+    $clock_pin connect $net
+  }
+}
+global_connect
+estimate_parasitics -placement
+dict for {port_index members} $groups {
+  set total 0.0
+  dict for {name inst} $members {
+    set total [expr {$total + [arrival [$inst findITerm CLK]]}]
+  }
+  puts [format "clock tree: channel port %d, %d issue capture flops at %.1f ps from an input tap" \
+    $port_index [dict size $members] [expr {$total / [dict size $members]}]]
+}
+
 # Time ports against the moved tree
 source $::env(TOP_SDC)
 set_propagated_clock [all_clocks]

@@ -24,11 +24,96 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 
-# Repair the few misses with small margins
-# The margins stay small so that only the failing ends change.
+# Repair the few misses
+# Setup is repaired to 20 ps, which only the port paths and a few log paths lack, and hold to 3 ps.
 global_route -start_incremental
-repair_timing -setup -setup_margin 5 -skip_pin_swap -skip_gate_cloning
+repair_timing -setup -setup_margin 20 -skip_pin_swap -skip_gate_cloning
 repair_timing -hold -hold_margin 3
+
+# Trim the hold buffers of the issue inputs
+# The tree step buffers these inputs for hold on placement estimates, and routing then adds delay of its
+# own, so the inputs end with more hold slack at FF than the margin asks. Every 1 ps of hold at FF costs
+# about 2.5 ps of setup at SS, which flat timing needs, because its port reference is later than the
+# top's own. Hold buffers next to the port are removed, or the last one made smaller, while the input's worst
+# hold slack at FF stays above 8 ps.
+proc min_arrival {pin} {
+  set arrival 1e9
+  foreach edge {rise fall} {
+    set value [get_property $pin arrival_min_$edge]
+    if {$value ne "" && $value < $arrival} {
+      set arrival $value
+    }
+  }
+  return $arrival
+}
+
+proc port_hold_slack {port} {
+  set paths [find_timing_paths -from $port -path_delay min -corner fast -group_path_count 1]
+  if {[llength $paths] == 0} {
+    return ""
+  }
+  return [get_property [lindex $paths 0] slack]
+}
+
+proc single_load {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  if {[llength $loads] != 1} {
+    return ""
+  }
+  return [[lindex $loads 0] getInst]
+}
+
+set hold_floor 8.0
+set small_buffer [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
+set removed 0
+set resized 0
+set trimmed_nets {}
+foreach port [get_ports {cmd_valid* cmd_sid*}] {
+  set net [[$block findBTerm [get_full_name $port]] getNet]
+  while {1} {
+    set slack [port_hold_slack $port]
+    set inst [single_load $net]
+    if {$slack eq "" || $inst eq "" || ![string match BUF* [[$inst getMaster] getName]]} {
+      break
+    }
+
+    # Pass the port buffer
+    if {![string match hold* [$inst getName]]} {
+      set net [[$inst findITerm Y] getNet]
+      continue
+    }
+    set name [$inst getName]
+    set delay [expr {[min_arrival [get_pins $name/Y]] - [min_arrival [get_pins $name/A]]}]
+    if {$slack - $delay >= $hold_floor} {
+      set next [[$inst findITerm Y] getNet]
+      lappend trimmed_nets [$net getName] [$next getName]
+      remove_buffers $name
+      incr removed
+      if {[$block findNet [$net getName]] eq "NULL"} {
+        set net [$block findNet [$next getName]]
+      }
+      continue
+    }
+    # Try the smaller buffer once, and keep it only if the floor holds
+    set master [$inst getMaster]
+    if {$master ne $small_buffer} {
+      $inst swapMaster $small_buffer
+      if {[port_hold_slack $port] < $hold_floor} {
+        $inst swapMaster $master
+      } else {
+        incr resized
+      }
+    }
+    break
+  }
+}
+puts "eco: $removed hold buffers removed and $resized made smaller on the issue inputs"
+
 detailed_placement
 check_placement -verbose
 
@@ -45,6 +130,13 @@ foreach inst [$block getInsts] {
     }
   }
 }
+foreach name $trimmed_nets {
+  set net [$block findNet $name]
+  if {$net ne "NULL"} {
+    dict set touched $name $net
+  }
+}
+
 # A missing wire reads as NULL or as a zero handle, depending on the build.
 dict for {name net} $touched {
   set wire [$net getWire]
