@@ -115,9 +115,9 @@ Checks named in lower case (``gatesim``, ``power``, ``ir``, ``electrical``, ``pl
    * - R1
      - At RL 50 and a core latency of 30, the burst of read R0 is lost and the burst of the next read R1 of the same SID claims slot 0. Every later burst of that SID then fills the slot before its own, and none is poisoned.
      - high
-     - ``SID_LATENCY`` holds a programmed core latency per SID. A claimed burst whose arrival differs from its slot's issue cycle plus that latency poisons the slot and is logged ``TIMING``. Without the register programmed the case is not detected, and it stays open in that configuration.
-     - bench run ``test=missing``
-     - passed with ``SID_LATENCY`` programmed, open without it
+     - ``SID_LATENCY`` holds a programmed core latency per SID. A claimed burst whose arrival differs from its slot's issue cycle plus that latency poisons the slot and is logged ``TIMING``. The check is always on, so while a SID's latency is unprogrammed (0) every claimed burst of that SID is poisoned, and no configuration passes a shifted stream unpoisoned.
+     - bench run ``test=missing``, whose last step loses a burst with ``SID_LATENCY`` at 0 and then repeats the stream with it programmed; the same step alone is ``+test=unprogrammed``
+     - fixed (``test=missing``)
    * - R2
      - A burst that arrives one cycle too late (cycle *d* - 7) is written on the edge at which its slot's release is decided. The read and the write of one address meet on that edge, and the slot is released as matched while its write is still under way.
      - high

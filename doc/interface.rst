@@ -230,7 +230,8 @@ A burst of SID *s* that reaches the TSV pins in cycle *a* is handled as follows,
 1. If the missing count of *s* is above zero, the burst is dropped and logged as ``LATE``, and the count falls by one.
 2. Otherwise, if the queue of *s* is empty, the burst is dropped and logged as ``UNEXPECTED``.
 3. Otherwise the burst claims the slot at the head of the queue, which leaves the queue.
-   If ``SID_LATENCY`` of *s* is not zero and *a* - *c_h* differs from it, where *c_h* is the issue cycle of the claimed slot, the slot is poisoned and the burst is logged as ``TIMING``.
+   If *a* - *c_h* differs from ``SID_LATENCY`` of *s*, where *c_h* is the issue cycle of the claimed slot, the slot is poisoned and the burst is logged as ``TIMING``.
+   The check is always on: while ``SID_LATENCY`` of *s* is 0 (its reset value), every claimed burst of *s* that arrives after its slot's issue cycle is poisoned, so a SID passes clean data only once its core-die latency is programmed.
 
 A claimed slot whose burst arrived in cycle *a* ≤ *c* + RL - 8 is released with the burst: ``phy_data`` is the repaired data, ``phy_severity`` and ``phy_parity_error`` are the burst's, ``phy_missing`` is 0, and ``phy_poison`` is 1 for a parity error, a severity of 3 or a ``TIMING`` mismatch.
 So a burst that arrives at the last moment leaves the south pins exactly 8 cycles after it reached the north pins.
@@ -271,8 +272,7 @@ The removal of a missing slot counts as a pop, so a removal and an append of one
 A rise (a missing release) and a fall (a ``LATE`` drop) of one SID's missing count in one cycle leave it unchanged.
 The missing count saturates at 127.
 A lost burst makes the later bursts of its SID claim the wrong slots.
-With ``SID_LATENCY`` programmed, every such burst is poisoned and logged ``TIMING``, so wrong data never leaves unpoisoned.
-Without it, that case is not detected.
+Every such burst is poisoned and logged ``TIMING``, so wrong data never leaves unpoisoned: with ``SID_LATENCY`` programmed because the shifted arrival misses the claimed slot's latency, and without it because every burst of the SID is poisoned.
 
 Core dies must return a burst only for an accepted issue, never before its issue cycle (*a* ≥ *c*).
 Three cases are not detected, because the TSV word carries no sequence tag and group 8 (valid, severity, SID) has no parity:
@@ -418,7 +418,7 @@ An access to an unmapped address ends with ``apb_pslverr`` high and changes noth
      - ``SID_LATENCY``
      - RW
      - 0x0
-     - [8s+7:8s] core-die latency of SID *s* in cycles, 0 turns the check off
+     - [8s+7:8s] core-die latency of SID *s* in cycles; 0 (unprogrammed) poisons every burst of that SID
    * - 0x034
      - ``IRQ_ENABLE``
      - RW
