@@ -141,10 +141,14 @@ include flow/handoff.mk
 # Every level from the RTL to GDS, then sign-off and the project's own checks
 # Each level's figures are recorded in runs/signoff.csv, which is committed after a change that moves them.
 .PHONY: signoff
+# A failing level does not stop the run, so that every verdict is seen; the target fails at the end.
 signoff: $(MACRO_POWER_DIR)/fakeregfile_64x64.lib $(MACRO_POWER_DIR)/fakeram_256x64.lib
+	mkdir -p build/so
 	$(MAKE) route-channel views-channel
-	signoff run signoff/rdp_channel.toml --out build/so/rdp_channel -j 8 --record
+	signoff run signoff/rdp_channel.toml --out build/so/rdp_channel -j 8 --record; echo $$? > build/so/rdp_channel.status
 	$(MAKE) place-top
 	$(MAKE) route-top eco-top bumps-top
-	signoff run signoff/rdp_top.toml --out build/so/rdp_top -j 8 --record
-	$(MAKE) check-targets check-scan check-xprop flat-timing
+	signoff run signoff/rdp_top.toml --out build/so/rdp_top -j 8 --record; echo $$? > build/so/rdp_top.status
+	$(MAKE) -k check-targets check-scan check-xprop flat-timing; echo $$? > build/so/checks.status
+	@for part in rdp_channel rdp_top checks; do echo "make signoff: $$part exit $$(cat build/so/$$part.status)"; done
+	@test "$$(cat build/so/rdp_channel.status build/so/rdp_top.status build/so/checks.status | sort -u)" = 0
