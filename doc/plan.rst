@@ -3,7 +3,8 @@ Sajama-RDP plan
 
 Sajama-RDP is the read-data capture and check path of an HBM3E base die, built in ASAP7 for a core clock of 1.2 GHz.
 Four hardened channel partitions (``rdp_channel``, instances ``u_channel_0`` to ``u_channel_3``) stand side by side between the TSV port on the north edge and a band of top logic (``rdp_top``) along the south edge.
-The block holds about 110,000 cells (24,000 per partition and 14,000 in the top) and 34 SRAMs.
+The block holds 34 SRAMs and, as built, 103,099 cells at synthesis (21,803 per partition and 15,887 in the top) and about 145,000 after layout (28,532 per partition and 30,791 in the top).
+The first plan counted about 110,000 cells (24,000 per partition and 14,000 in the top) before synthesis, and the measured counts replace it, as section "Reorder depth" explains.
 What is seen at the pins and registers is given in the specification "Sajama-RDP interface", and this plan does not repeat it.
 
 Figures that rest on the abstract SRAM models (``fakeregfile_64x64`` and ``fakeram_256x64``) are estimates and are marked as such.
@@ -19,19 +20,19 @@ Levels
      - Module
      - Instances
      - Routing layers
-     - Planned cells
+     - Cells
      - SRAMs
    * - Partition
      - ``rdp_channel``
      - 4, all R0
      - M1 to M5, power included
-     - 24,000
+     - 21,803 at synthesis, 28,532 placed
      - 8 ``fakeregfile_64x64``
    * - Top
      - ``rdp_top``
      - 1
      - M1 to M7 for signals, M8 and M9 for power only
-     - 14,000
+     - 15,887 at synthesis, 30,791 placed
      - 2 ``fakeram_256x64``
 
 Latency
@@ -373,6 +374,16 @@ Paths between them are bounded to one core period so that the held data of the h
 
 ``core_clk`` enters at the middle of the south edge and a trunk along the band feeds each partition's clock pin, at the middle of its south edge, and the band's leaf clusters.
 The output-stage flops take early taps of the trunk, as derived above.
+Every other leaf of the top gets one delay buffer, and each partition's clock pin is delayed until the partition's registers come within 15 ps of those leaves.
+
+The issue capture flops take an input tap of their own.
+An input's budget is counted from a reference arrival, and with 5% derates on both clock paths the reference is late by about 20 ps in a setup check at SS and early by about 10 ps in a hold check at FF.
+Against the top's reference, which sits among the early output-stage flops, a ``cmd_*`` bit with its port buffer is valid at a capture flop whose SS clock arrives between about 220 ps and 335 ps, with no hold buffer.
+Flat timing counts the same budget from the mean of all port registers of the block, the partitions' TSV capture flops included, which is about 35 ps later at SS.
+On a leaf tap (about 385 ps early, 420 ps late) the capture flops needed three or four hold buffers against the top's reference, each 41 ps at SS for 16.6 ps at FF, and flat timing then missed setup by 16 to 26 ps.
+The eight capture flops of each channel port therefore hang on a buffer of their own, fed from the tree node nearest 280 ps within 60 um, and the ECO removes or shrinks the hold buffers that routing left in surplus.
+The clock arrival at every interface's registers, and the reference of each run, are in "Clock arrivals" below.
+
 Inside a partition the macro clock pins hang on the register tree, not on a tree of their own.
 Port registers of each level must stay within the sign-off port-skew window of each other.
 ``apb_clk`` is built as a small tree inside the west column.
@@ -380,20 +391,69 @@ Port registers of each level must stay within the sign-off port-skew window of e
 Power
 -----
 
-The partition grid has M1 and M2 rails and M5 straps, and the M5 straps are its power pins.
-The reorder macros' M4 rails are joined by M5 straps laid over them.
-The top adds M6 and M7 straps over the whole die, and M8 and M9 carry power only, fed from bumps on M9 at a pitch of about 40 um per rail.
+The partition grid has M1 and M2 rails and M5 straps on a pitch of 2.7 um, and the M5 straps are its power pins.
+The reorder macros' M4 rails are joined by the M5 straps laid over them.
+The top adds M5 straps over its own rows, M6 straps over the whole die (over each partition in a grid of its own, below), M7 straps on a pitch of 5.4 um, and a mesh of M8 and M9 that carries power only and is fed from bumps on M9.
 
 Static IR drop must stay within 3% per rail.
-A cell inside a partition sees the drop of the top grid at the partition's M5 straps plus the drop of the partition grid below them, so the limit is shared out between the levels as 0.5% for a partition and 2.5% for the top.
-A partition carries its current only from its M5 straps down to the rails, over a few microns, so about 0.5% is expected there (estimate, measured by ``ir`` at the partition level).
+A cell inside a partition sees the drop of the top grid at the partition's M5 straps plus the drop of the partition grid below them, so the limit is shared out between the levels as 0.5% (3.5 mV) for a partition and 2.5% (17.5 mV) for the top.
+Sign-off feeds a partition over its whole M5 pins, and feeds the top at its bumps with each partition's load drawn at the middle of each of its supply pins.
+
+Bumps
+~~~~~
+
+Each rail has a 16 um bump on a square pitch of 40 um, and the rails are staggered by 20 um in both directions, so a VDD bump and a VSS bump stand 28 um apart.
+The die holds 40 bumps per rail in four rows.
+``flow/scripts/top_bumps.tcl`` writes the bump map (``flow/rdp_top/bumps.toml``) from the floorplan's grid, with feed points every 3 um along each strap of the rail under each pad.
+At the sign-off power of about 0.2 W (0.28 A per rail at 0.7 V), each bump carries about 7 mA.
 
 The bump pitch follows from the top's share.
 On a mesh fed at bumps on a square pitch *p*, the drop grows with the power density times *p*².
-The reference point is an ASAP7 grid with the same M8 and M9 straps, which dropped 1.3% at 1.6 W/mm² with bumps at 50 um.
-At 5 W/mm², the top of the range below, 2.5% needs *p* = 50 × (2.5 / (1.3 × 5 / 1.6))^½ = 39 um, and at 3.6 W/mm² it needs 46 um.
-A pitch of about 40 um per rail is planned, about 40 bumps per rail over the die, and the IR runs place their power sources there.
-The drop itself is an estimate until ``ir`` measures it at the top level.
+The reference point is an ASAP7 grid with M8 and M9 straps of 1.6 um, which dropped 1.3% at 1.6 W/mm² with bumps at 50 um.
+At 5 W/mm², the top of the range below, 2.5% needs *p* = 50 × (2.5 / (1.3 × 5 / 1.6))^½ = 39 um, and at 3.6 W/mm² it needs 46 um, so the pitch is 40 um.
+
+Top mesh
+~~~~~~~~
+
+Sign-off takes 0.401 ohm per square for M8 and M9, the value of M7, because the kit gives them none.
+The first grid used straps of 1.6 um on a pitch of 20 um on both layers, which is 8% of each layer per rail, or about 5 ohm per square for a rail.
+Each 7 mA bump current then spread through that sheet with a drop of about 13 mV on M9 alone, and the first routed top dropped 5.19% on VDD and 5.98% on VSS (run ``rdp_top_route_1``).
+Its drop accrued on every layer on the way down to the partition pins, as the IR maps of that run show (``runs/rdp_top_ir_1.rst``).
+
+The grid is therefore built as follows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Straps
+     - Share of the layer per rail
+     - Reason
+   * - M9, M8
+     - 2 um, spaced 1 um, on a pitch of 6 um per pair
+     - 33%
+     - The widest strap the rules allow; a strap of 1 um or more needs 1 um of spacing over runs of 1.8 um.
+   * - M7
+     - 0.544 um on a pitch of 5.4 um
+     - 10%
+     - Half the first pitch, because the partitions' current comes down through it.
+   * - M6 over a partition
+     - 0.288 um on a pitch of 5.4 um, and one pair of 0.544 um across the middle of the pins
+     - 11%
+     - The middle pair takes the partition's load where sign-off draws it, VDD over the middle of the VDD pins and VSS just below.
+   * - M6 elsewhere, M5 in the top rows
+     - 0.288 um on 5.4 um, and 0.12 um on 10.8 um
+     -
+     - As in the first grid.
+
+Via arrays at every crossing of M6 to M7 and of M8 to M9 use coarser cut pitches (0.078 and 0.114 um), because the default arrays break the spacing rules of V6 and of the M8 and M9 wires.
+Signal routing keeps M2 to M7, and M6 and M7 over the partitions carry the top's signals across them.
+
+With a sheet of about 1.2 ohm per square per rail on M8 and M9, the same bumps give about 3 to 5 mV down to M8 (estimate from the IR runs in ``runs/rdp_top_ir_1.rst``), and the drop from M7 to a partition's M5 pins takes another 5 to 8 mV.
+The top is expected at about 1.3% on VDD and 1.9% on VSS, against its share of 2.5%, and sign-off ``ir`` at the top measures it.
+
+A partition carries its current from its M5 straps down to the rails over at most 1.35 um of rail, through one via stack at each rail crossing.
+The first partition grid, with straps on 5.4 um, dropped 0.45% against the 0.5% share (run ``channel_freeze_1``), so the pitch was halved to 2.7 um, which halves both the rail length and the current of each stack.
 
 .. list-table:: Power estimate
    :header-rows: 1
@@ -408,7 +468,7 @@ The drop itself is an estimate until ``ir`` measures it at the top level.
      - 2 x 2 mW
      - 4 mW
    * - Logic
-     - about 110,000 cells at full rate
+     - about 145,000 placed cells at full rate
      - 0.1 to 0.2 W
    * - Total
      - on 402 x 161 um, about 0.065 mm²
@@ -451,6 +511,10 @@ The four ``fakeregfile_64x64`` macros of a pseudo-channel hold 64 slots of 256 b
 A depth above 64 needs a second set of macros and breaks the count of 34 SRAMs.
 The depth is set after the first synthesis, from its cell counts and the placed utilization in ``runs/``.
 The first synthesis gave 17,995 cells for a partition at depth 64 (21,964 with the registers kept for sign-off's checks) and 16,045 for the top logic, against estimates of 24,000 and 14,000, so the depth stays at 64, which is the nearest to the estimate within the range.
+The cell counts of the levels are therefore the measured ones, not the estimate.
+A partition holds 21,803 cells at synthesis with the registers kept for sign-off's checks (17,995 without them), and the top 15,887.
+Layout adds taps, the clock trees, hold and repair buffers and, in the top, the 2,224 TSV port buffers and the output-stage buffers, which gives 28,532 placed cells per partition (taps and fill excluded) and 30,791 in the top (taps included, fill excluded).
+Nothing was added or left out to reach a count: the function is the specification's at the largest depth that 34 macros allow.
 When you change ``ROB_DEPTH``, check that the RL values that firmware programs stay within the legal range.
 
 Scan
