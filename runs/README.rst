@@ -79,6 +79,16 @@ Area counts standard cells with taps and the eight macros (1,873 um2), over the 
      - 6,033
      - 52.4%
      - 28,769
+   * - ``channel_route_3``
+     - routed, 0 DRC, SIGNOFF PASS
+     - 86.4 x 134.19
+     - +19.0
+     - 0
+     - +17.2
+     - 0
+     - 6,067
+     - 52.3%
+     - 28,532
    * - ``rdp_top_place_1``, first run
      - detailed placement
      - 381.73 x 163.08
@@ -209,5 +219,32 @@ Overflow is counted at global route and violations after detailed routing, and a
      - 0
      - 4,088
      - 28,563
+   * - ``rdp_top_route_2``, capture flops on ordinary leaves
+     - routed, ECO, 0 DRC
+     - +7.0
+     - 0
+     - +8.7
+     - 120
+     - 0
+     - 4,126
+     - 30,922
+   * - ``rdp_top_route_2``, early leaves, hold buffers trimmed
+     - routed, ECO, 0 DRC
+     - +9.3
+     - 0
+     - +7.6
+     - 69
+     - 0
+     - 4,188
+     - 30,729
+   * - ``rdp_top_route_2``, input tap, ECO setup margin 20 ps
+     - routed, ECO, 0 DRC
+     - +17.0
+     - 0
+     - +9.2
+     - 128
+     - 0
+     - 4,181
+     - 30,791
 
-The records of these runs are ``rdp_top_cts_1.rst`` and ``rdp_top_route_1.rst``, and ``channel_freeze_1.rst`` for the resize of both levels. The sign-off figures of ``rdp_top_freeze_1`` are those of the sign-off run (``rdp_top_signoff.txt``).
+The records of these runs are ``rdp_top_cts_1.rst``, ``rdp_top_route_1.rst`` and ``rdp_top_route_2.rst``, ``channel_freeze_1.rst`` for the resize of both levels, ``channel_route_3.rst`` for the partition rebuilt in the closure, and ``rdp_top_ir_1.rst`` for the study of the top's drop. The sign-off figures of ``rdp_top_freeze_1`` are those of the sign-off run (``rdp_top_signoff.txt``).

@@ -108,3 +108,10 @@ runs/rdp_top_routed.png: $(ECO_RESULTS)/6_final.def flow/scripts/routed_picture.
 	  PICTURE_LEFS="$(PLATFORM_DIR)/lef/fakeram_256x64.lef $(PARTITION_VIEWS)/rdp_channel.lef" \
 	  $(OPENROAD) -no_splash -exit flow/scripts/routed_picture.tcl
 	convert build/rdp_top/routed_full.png -resize 1000x -colors 64 PNG8:$@
+
+# Picture of the top's power grid after the ECO, signals and the layers below M5 hidden
+runs/rdp_top_grid.png: $(ECO_RESULTS)/6_final.def flow/pictures/grid_picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_PNG=build/rdp_top/grid_full.png PICTURE_WIDTH=4000 \
+	  PICTURE_LEFS="$(PLATFORM_DIR)/lef/fakeram_256x64.lef $(PARTITION_VIEWS)/rdp_channel.lef" \
+	  $(OPENROAD) -no_splash -exit flow/pictures/grid_picture.tcl
+	convert build/rdp_top/grid_full.png -resize 1000x -colors 64 PNG8:$@
