@@ -104,13 +104,14 @@ check-xprop-bad:
 
 # Flat timing of both levels
 FLAT_DIR ?= $(CHECK_DIR)/flat
+FLAT_BAD_DIR ?= $(FLAT_DIR)_bad
 FLAT_SDC ?= $(TOP_SDC)
 FF_LIBS := $(subst _SS_,_FF_,$(SS_LIBS))
 FLAT_MACRO_LIBS := $(LIB_COPY_DIR)/fakeregfile_64x64.lib $(LIB_COPY_DIR)/fakeram_256x64.lib
 
 flat-timing: $(SS_LIBS) $(FF_LIBS) $(FLAT_MACRO_LIBS)
-	$(call need,flat-timing,$(TOP_NETLIST) $(CHANNEL_NETLIST) $(CHANNEL_SPEF_SS) $(CHANNEL_SPEF_FF))
-	FLAT_OUT=$(FLAT_DIR) FLAT_SDC=$(FLAT_SDC) \
+	$(call need,flat-timing,$(TOP_NETLIST) $(CHANNEL_NETLIST) $(TOP_SPEF_SS) $(TOP_SPEF_FF) $(CHANNEL_SPEF_SS) $(CHANNEL_SPEF_FF))
+	FLAT_OUT=$(FLAT_DIR) FLAT_SDC=$(FLAT_SDC) FLAT_CHANNEL_SDC=$(CHANNEL_SDC) \
 	  FLAT_SS_LIBS="$(SS_LIBS) $(FLAT_MACRO_LIBS)" FLAT_FF_LIBS="$(FF_LIBS) $(FLAT_MACRO_LIBS)" \
 	  FLAT_TOP_NETLIST=$(TOP_NETLIST) FLAT_CHANNEL_NETLIST=$(CHANNEL_NETLIST) \
 	  FLAT_TOP_SPEF_SS=$(TOP_SPEF_SS) FLAT_TOP_SPEF_FF=$(TOP_SPEF_FF) \
@@ -119,10 +120,10 @@ flat-timing: $(SS_LIBS) $(FF_LIBS) $(FLAT_MACRO_LIBS)
 
 # Top constraints with the core clock at 250 ps
 flat-timing-bad:
-	mkdir -p $(CHECK_DIR)/flat_bad
-	sed 's/set core_period 833/set core_period 250/' $(TOP_SDC) > $(CHECK_DIR)/flat_bad/rdp_top.sdc
-	grep -q "set core_period 250" $(CHECK_DIR)/flat_bad/rdp_top.sdc
-	$(MAKE) --no-print-directory flat-timing FLAT_SDC=$(CHECK_DIR)/flat_bad/rdp_top.sdc FLAT_DIR=$(CHECK_DIR)/flat_bad
+	mkdir -p $(FLAT_BAD_DIR)
+	sed 's/set core_period 833/set core_period 250/' $(TOP_SDC) > $(FLAT_BAD_DIR)/rdp_top.sdc
+	grep -q "set core_period 250" $(FLAT_BAD_DIR)/rdp_top.sdc
+	$(MAKE) --no-print-directory flat-timing FLAT_SDC=$(FLAT_BAD_DIR)/rdp_top.sdc FLAT_DIR=$(FLAT_BAD_DIR)
 
 # Targets that sign-off does not measure
 TARGETS_DIR := $(CHECK_DIR)/targets
