@@ -152,3 +152,11 @@ signoff: $(MACRO_POWER_DIR)/fakeregfile_64x64.lib $(MACRO_POWER_DIR)/fakeram_256
 	$(MAKE) -k check-targets check-scan check-xprop flat-timing; echo $$? > build/so/checks.status
 	@for part in rdp_channel rdp_top checks; do echo "make signoff: $$part exit $$(cat build/so/$$part.status)"; done
 	@test "$$(cat build/so/rdp_channel.status build/so/rdp_top.status build/so/checks.status | sort -u)" = 0
+
+# Release bars at both levels, on the databases that make signoff built and recorded
+.PHONY: release
+release:
+	signoff run signoff/rdp_channel.toml --out build/so/release_rdp_channel -j 8 --release; echo $$? > build/so/release_rdp_channel.status
+	signoff run signoff/rdp_top.toml --out build/so/release_rdp_top -j 8 --release; echo $$? > build/so/release_rdp_top.status
+	@for level in rdp_channel rdp_top; do echo "make release: $$level exit $$(cat build/so/release_$$level.status)"; done
+	@test "$$(cat build/so/release_rdp_channel.status build/so/release_rdp_top.status | sort -u)" = 0

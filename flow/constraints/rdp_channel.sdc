@@ -48,11 +48,11 @@ set outside [at_mean_arrival core_clk]
 set tsv_inputs [get_ports {tsv_lane[*]}]
 set scan_inputs [get_ports {scan_in[*]}]
 set scan_outputs [get_ports {scan_out[*]}]
-set band_inputs [get_ports {rst_n map_* burst_open[*] cmd_* cfg_* scan_en}]
+set band_inputs [get_ports {rst_n scan_en map_* cfg_* burst_open[*] cmd_*}]
 set band_outputs [get_ports {phy_* busy[*] burst_dropped[*] rec_*}]
 
-# Scan and TSV ports pass the band to a top pin without a register, so each budget is the top pin's plus
-# the band's share: 333 + 217 ps for scan in func, and 1 ns of band on the 4 ns top budget in shift.
+# Scan and TSV ports pass the band to a top pin without a register, so in shift each budget is the top
+# pin's 4 ns plus 1 ns of band.
 if {$mode eq "shift"} {
   set port_budget [expr {0.4 * $core_period}]
   set through_budget [expr {$port_budget + 1000}]
@@ -76,19 +76,30 @@ if {$mode eq "shift"} {
     set band_min 30
   }
 
-  # TSV lanes carry the top pin's 415 ps plus the north-strip buffer and its wire
-  set_input_delay {*}$outside -max 480 $tsv_inputs
+  # TSV lanes carry the top pin's 415 ps, the north-strip buffer and its wire, and up to 30 ps by which
+  # the top's reference leads the partition's
+  set_input_delay {*}$outside -max 520 $tsv_inputs
   set_input_delay {*}$outside -min $tsv_min $tsv_inputs
 
   # Scan ports carry the top pin's 333 ps plus up to 320 um of band to the west edge
-  set_input_delay {*}$outside -max 550 $scan_inputs
+  set_input_delay {*}$outside -max 585 $scan_inputs
   set_input_delay {*}$outside -min $band_min $scan_inputs
   set_output_delay {*}$outside -max 550 $scan_outputs
   set_output_delay {*}$outside -min 0 $scan_outputs
 
-  # Band flops just south of the partition
-  set_input_delay {*}$outside -max 300 $band_inputs
+  # Inputs from top flops, each budget the top's delay as routed plus a margin
+  # The issue capture flops and the reset synchronizer stand in the band below the partition, the fuse
+  # pipe spreads along the band from the east, and the configuration registers stand in the west column.
+  set_input_delay {*}$outside -max 350 [get_ports {cmd_*}]
+  set_input_delay {*}$outside -max 300 [get_ports {rst_n scan_en}]
+  set_input_delay {*}$outside -max 340 [get_ports {map_valid map_sel}]
+  set_input_delay {*}$outside -max 465 [get_ports {map_value[*]}]
+  set_input_delay {*}$outside -max 440 [get_ports {cfg_rl[*]}]
+  set_input_delay {*}$outside -max 430 [get_ports {cfg_sid_latency[*]}]
+  set_input_delay {*}$outside -max 450 [get_ports {burst_open[*]}]
   set_input_delay {*}$outside -min $band_min $band_inputs
+
+  # Band flops just south of the partition
   set_output_delay {*}$outside -max 400 $band_outputs
   set_output_delay {*}$outside -min 0 $band_outputs
 }
