@@ -199,10 +199,9 @@ global_connect
 # Clock the issue capture flops from an input tap
 # Against the early reference of the top's port registers, a cmd input is valid at the capture flop from
 # about 220 ps to 335 ps of SS clock arrival with no hold buffer, and flat timing's later reference sits
-# at the low end of that window. A leaf tap lands outside it, and the hold buffers it then needs cost
-# 2.5 ps of setup at SS for each ps of hold at FF. Each channel port's capture flops therefore get a
-# buffer of their own, fed from the tree node that brings them closest to INPUT_TAP_PS.
-set input_target [expr {[info exists ::env(INPUT_TAP_PS)] ? $::env(INPUT_TAP_PS) : 280.0}]
+# at the low end of that window. Sign-off holds every port register within 41.65 ps of their mean, which
+# the early output-stage flops set. Each channel port's capture flops therefore get a buffer of their
+# own, fed from the tree node that brings them closest to INPUT_TAP_LEAD_PS before that mean.
 set capture_pins [get_fanout -flat -endpoints_only -from [get_ports {cmd_valid* cmd_sid*}]]
 set groups [dict create]
 foreach pin $capture_pins {
@@ -212,6 +211,24 @@ foreach pin $capture_pins {
   if {![regexp {^g_channel\\?\[([0-9]+)\\?\]} $name -> port_index]} continue
   dict set groups $port_index $name $inst
 }
+
+# Find the mean of the other early flops and the target
+set input_lead [expr {[info exists ::env(INPUT_TAP_LEAD_PS)] ? $::env(INPUT_TAP_LEAD_PS) : 25.0}]
+set capture_names {}
+dict for {port_index members} $groups {
+  lappend capture_names {*}[dict keys $members]
+}
+set early_total 0.0
+set early_count 0
+dict for {name flag} $early {
+  if {$name in $capture_names} continue
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} continue
+  set early_total [expr {$early_total + [arrival [$inst findITerm CLK]]}]
+  incr early_count
+}
+set input_target [expr {$early_total / $early_count - $input_lead}]
+puts [format "clock tree: output-stage flops at %.1f ps, input tap aimed at %.1f ps" [expr {$early_total / $early_count}] $input_target]
 
 # Collect the tree's buffers with their output arrival
 set taps {}
@@ -224,7 +241,7 @@ foreach inst [$block getInsts] {
   lappend taps [list $net [arrival $output] $x $y]
 }
 
-set tap_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
+set tap_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
 dict for {port_index members} $groups {
   # Find the middle of the group
   set sum_x 0.0
