@@ -184,7 +184,8 @@ The south-edge budgets of 540 ps are 65% of the period, set by the serializers' 
 For that reason the PHY outputs launch from flops at the south edge with no logic behind them, and the issue tags are captured there before they go to a partition.
 
 The partition budgets are the project's own.
-They are chosen so that the two levels add up to the top's budgets and to a full cycle across each boundary.
+Each is the top's delay to or from the pin as routed, with a margin, so that the two levels add up across every boundary path.
+A pin driven by a top flop in the band gets that flop's clock-to-output and wire, a pin driven from the west column or from the fuse pipe gets its long wire, and a scan or TSV pin, which passes the band to a top pin without a register, gets the top pin's budget plus the band.
 
 .. list-table:: Partition port budgets in ``func``
    :header-rows: 1
@@ -192,28 +193,169 @@ They are chosen so that the two levels add up to the top's budgets and to a full
    * - Ports
      - Max
      - Min
-     - Reason
+     - Driven or read by
    * - ``tsv_lane`` (north)
-     - input 480 ps
+     - input 520 ps
      - 10 ps
-     - 415 ps at the top pin plus the north-strip buffer and its wire
-   * - ``rst_n``, ``map_*``, ``burst_open``, ``cmd_*``, ``cfg_*``, ``scan_en``, ``scan_in`` (south)
+     - the top pin's 415 ps, the north-strip buffer and up to 30 ps by which the top's reference leads the partition's
+   * - ``scan_in`` (south)
+     - input 585 ps
+     - 30 ps
+     - the top pin's 333 ps and up to 320 um of band from the west edge
+   * - ``cmd_*`` (south)
+     - input 350 ps
+     - 30 ps
+     - the issue capture flops in the band
+   * - ``rst_n``, ``scan_en`` (south)
      - input 300 ps
      - 30 ps
-     - driven by top flops in the band just south of the partition
-   * - ``phy_*``, ``busy``, ``burst_dropped``, ``rec_*``, ``scan_out`` (south)
+     - the core reset synchronizer, and the scan enable tree (held constant in both modes)
+   * - ``map_valid``, ``map_sel`` (south)
+     - input 340 ps
+     - 30 ps
+     - the fuse pipe in the band
+   * - ``map_value`` (south)
+     - input 465 ps
+     - 30 ps
+     - the fuse pipe, up to 300 um east of the partition
+   * - ``cfg_rl`` (south)
+     - input 440 ps
+     - 30 ps
+     - the configuration registers in the west column
+   * - ``cfg_sid_latency`` (south)
+     - input 430 ps
+     - 30 ps
+     - the configuration registers in the west column
+   * - ``burst_open`` (south)
+     - input 450 ps
+     - 30 ps
+     - the register block in the west column
+   * - ``phy_*``, ``busy``, ``burst_dropped``, ``rec_*`` (south)
      - output 400 ps
      - 0 ps
-     - captured by top flops in the band
+     - top flops in the band
+   * - ``scan_out`` (south)
+     - output 550 ps
+     - 0 ps
+     - the top pin's 333 ps and up to 320 um of band to the west edge
 
-In ``shift``, every port of both levels has 40% of the 10 ns period.
+In ``shift``, every port of both levels has 40% of the 10 ns period, except that a partition's ``tsv_lane``, ``scan_in`` and ``scan_out`` have the top pin's 4 ns plus 1 ns of band.
+
+Budget sums
+~~~~~~~~~~~
+
+``make flat-timing`` splits each boundary path at the partition pin, counts both parts from the partition's reference (the mean clock arrival at its registers), and checks that the top's part stays within the partition's budget and that the two parts and the 25 ps of setup uncertainty stay within the period.
+The worst pin of each group at SS in ``func`` (run ``rdp_top_route_3``, flow parasitics):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pins
+     - Budget
+     - Top part (ps)
+     - Partition part (ps)
+     - Sum with uncertainty (ps)
+     - Left of 833 ps
+   * - ``tsv_lane``
+     - input 520 ps
+     - 504.0
+     - 220.0
+     - 728.2
+     - 104.8
+   * - ``scan_in``
+     - input 585 ps
+     - 583.3
+     - 222.2
+     - 801.0
+     - 32.0
+   * - ``cmd_*``
+     - input 350 ps
+     - 342.8
+     - 406.5
+     - 744.2
+     - 88.8
+   * - ``cfg_rl``
+     - input 440 ps
+     - 388.0
+     - 317.7
+     - 719.7
+     - 113.3
+   * - ``cfg_sid_latency``
+     - input 430 ps
+     - 411.8
+     - 351.0
+     - 739.7
+     - 93.3
+   * - ``map_value``
+     - input 465 ps
+     - 409.1
+     - 286.4
+     - 686.0
+     - 147.0
+   * - ``map_valid``
+     - input 340 ps
+     - 333.5
+     - 367.7
+     - 720.8
+     - 112.2
+   * - ``map_sel``
+     - input 340 ps
+     - 302.3
+     - 371.3
+     - 698.5
+     - 134.5
+   * - ``rst_n``
+     - input 300 ps
+     - 182.4
+     - 415.8
+     - 623.2
+     - 209.8
+   * - ``burst_open``
+     - input 450 ps
+     - 417.2
+     - 228.4
+     - 668.7
+     - 164.3
+   * - ``phy_*``
+     - output 400 ps
+     - 339.4
+     - 275.3
+     - 568.1
+     - 264.9
+   * - ``busy``
+     - output 400 ps
+     - 217.8
+     - 212.5
+     - 439.6
+     - 393.4
+   * - ``burst_dropped``
+     - output 400 ps
+     - 202.1
+     - 233.7
+     - 435.3
+     - 397.7
+   * - ``rec_*``
+     - output 400 ps
+     - 244.0
+     - 243.1
+     - 472.5
+     - 360.5
+   * - ``scan_out``
+     - output 550 ps
+     - 502.0
+     - 251.7
+     - 733.2
+     - 99.8
+
+The scan inputs are the tightest: the chain heads of ``u_channel_3`` stand 330 um of band east of the west scan pins, and their sum leaves 32 ps.
+At FF every top part is at least 63 ps inside its budget.
 
 TSV capture
 ~~~~~~~~~~~
 
-Of the 480 ps at the partition pin, 415 ps are the external budget at the top pin, and 65 ps are given to the north-strip buffer (about 40 ps at SS for a ``BUFx4`` class buffer) and its 3 um of wire into the partition.
-Inside the partition, 833 - 480 - 25 = 328 ps remain for the wire into the north rows and the setup of the capture flop, which take about 35 ps.
-The partition can therefore spend about 40 ps on a hold buffer per lane and still keep over 250 ps.
+Of the 520 ps at the partition pin, 415 ps are the external budget at the top pin, about 75 ps are given to the north-strip buffer (about 40 ps at SS for a ``BUFx4`` class buffer) and its 3 um of wire into the partition, and 30 ps cover the lead of the top's reference over the partition's.
+Inside the partition, 833 - 520 - 25 = 288 ps remain for the wire into the north rows and the setup of the capture flop, which take about 35 ps.
+The partition can therefore spend about 40 ps on a hold buffer per lane and still keep over 200 ps.
 
 For hold, the top delivers at least 10 ps at the partition pin, because its strip buffer alone takes about 20 ps at FF.
 The capture flop needs about 15 ps of hold at FF plus 8 ps of uncertainty, so the partition adds the rest in its north rows.
@@ -237,9 +379,9 @@ The clock tree run measures the taps, and the flat timing run gives the skew and
 Issue path
 ~~~~~~~~~~
 
-The issue capture flops at the south edge drive the partition's ``cmd_*`` pins with 300 ps, which cover about 90 ps clock to output, up to 30 um of wire and one hold buffer.
+The issue capture flops at the south edge drive the partition's ``cmd_*`` pins with 350 ps, which cover about 90 ps clock to output, up to 30 um of wire, the hold buffers and the 100 ps or so by which the input tap leads the partition's registers.
 Their minimum of 30 ps comes from a clock to output of about 40 ps at FF.
-The partition registers that take these pins are clocked later than the capture flops, so these few paths get hold buffers in the band.
+The partition registers that take these pins are clocked later than the capture flops, so these paths get hold buffers in the band.
 
 Floorplan
 ---------
