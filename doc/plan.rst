@@ -523,7 +523,9 @@ An input's budget is counted from a reference arrival, and with 5% derates on bo
 Against the top's reference, which sits among the early output-stage flops, a ``cmd_*`` bit with its port buffer is valid at a capture flop whose SS clock arrives between about 220 ps and 335 ps, with no hold buffer.
 Flat timing counts the same budget from the mean of all port registers of the block, the partitions' TSV capture flops included, which is about 35 ps later at SS.
 On a leaf tap (about 385 ps early, 420 ps late) the capture flops needed three or four hold buffers against the top's reference, each 41 ps at SS for 16.6 ps at FF, and flat timing then missed setup by 16 to 26 ps.
-The eight capture flops of each channel port therefore hang on a buffer of their own, fed from the tree node nearest 280 ps within 60 um, and the ECO removes or shrinks the hold buffers that routing left in surplus.
+The eight capture flops of each channel port therefore hang on a buffer of their own, fed from the tree node within 60 um that brings them closest to 25 ps before the output-stage flops, and the ECO removes or shrinks the hold buffers that routing left in surplus.
+An earlier aim of 280 ps, inside the window, put the flops about 100 ps before the mean of the port registers, and sign-off holds every port register within 41.65 ps of that mean (``runs/make_signoff_1.rst``).
+At 25 ps before the output stage they need at most one hold buffer, and flat timing leaves the ``cmd_*`` inputs only a few ps of setup, which is the tightest margin of the block.
 The clock arrival at every interface's registers, and the reference of each run, are in "Clock arrivals" below.
 
 Inside a partition the macro clock pins hang on the register tree, not on a tree of their own.

@@ -1,0 +1,366 @@
+Sajama-RDP integration
+======================
+
+``rdp_top`` is the read-data capture and check path of the HBM3E base die.
+It takes read bursts from the TSV port on its north edge, repairs, checks and reorders them, and returns them to the PHY read-return port on its south edge at the programmed read latency.
+It is built in ASAP7 for a core clock of 1.2 GHz, as four hardened channel partitions (``rdp_channel``, instances ``u_channel_0`` to ``u_channel_3``) above a band of top logic.
+Its ports, registers and behaviour are specified in ``doc/interface.rst``, and this note gives what you need to place it on the base die.
+
+Deliverables
+------------
+
+``make handoff`` writes the views of both levels into ``build/handoff``, and ``LEVEL`` below stands for ``rdp_top`` or ``rdp_channel``.
+You need the ``rdp_top`` files to place the block, and the ``rdp_channel`` files only if you analyse the partitions on their own or time the block flat.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+   * - ``rdp_top.gds``, ``rdp_channel.gds``
+     - Layout of each level, the top's with the four partitions merged
+   * - ``rdp_top.lef``, ``rdp_channel.lef``
+     - Abstracts, with the top's M9 straps and the partition's M5 straps as supply pins
+   * - ``LEVEL_SS.lib``, ``LEVEL_TT.lib``, ``LEVEL_FF.lib``
+     - Timing views at each corner (SS is 0.63 V, 100 C)
+   * - ``LEVEL.v``
+     - Netlist without supply pins and without fill, tap and decap cells
+   * - ``LEVEL.pg.v``
+     - Netlist with supply pins, every cell kept
+   * - ``LEVEL_SS.spef``, ``LEVEL_TT.spef``, ``LEVEL_FF.spef``
+     - Parasitics of sign-off
+   * - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``
+     - Constraints of each mode as plain commands with numbers, times in ps
+   * - ``MANIFEST.txt``
+     - Size and SHA-256 of every file
+
+Sign-off extracts once, so the three SPEF files of a level are identical.
+The delays in a Liberty view are written without the block's 5% derate, while its setup and hold checks include it, so apply your own derate to the arcs as you would for any cell.
+The top netlist instantiates ``rdp_channel``.
+For a flat analysis, read the top's SPEF first and then the partition's under each of the four instances, because a read of the top's file rebuilds every net that crosses into a partition from the top's half alone.
+
+Rebuilding the views
+~~~~~~~~~~~~~~~~~~~~
+
+From a clean checkout, run ``make signoff`` and then ``make handoff``.
+``make signoff`` builds both levels from the RTL to GDS and runs sign-off and the project's own checks on them.
+``make handoff`` only reads the signed-off databases (``build/so/LEVEL`` and the flow's final GDS) and never starts a layout stage.
+It writes ``MANIFEST.txt`` last, after every SDC file has been read back unchanged into a fresh session and the top's Liberty views have matched the top's own timing within 3 ps at every corner (``make handoff-check``).
+A folder without a manifest is therefore incomplete.
+
+You need the sign-off command ``signoff`` on the path, OpenROAD-flow-scripts in ``$FLOW_HOME`` with its ASAP7 platform, OpenROAD, Verilator and KLayout with its Python module.
+The synthesis, layout, simulation and equivalence tools and their versions are listed in ``tools/README.rst``.
+
+Outline and pins
+----------------
+
+The die is 403.164 x 165.24 um (66,619 um²) and is delivered in R0, with its origin at the lower-left corner.
+From west to east it holds a 34 um column with the APB slave and the two error-log SRAMs, and then the four partitions of 87.48 x 135.27 um, all R0, on a pitch of 91.584 um with plain channels of 4.104 um between them.
+A 3 um strip of TSV port buffers runs along the north edge, and a 24.3 um band of top logic runs along the south edge.
+The block routes its signals on M2 to M7 and uses M8 and M9 for its supply mesh alone, which covers two thirds of each of those layers, with the bumps on M9.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+     - Pins
+     - Layer
+     - Spacing
+   * - North
+     - ``tsv_lane``, 556 above each partition
+     - 2,224
+     - M3 and M5, alternating
+     - at least four tracks on each layer (0.144 um on M3, 0.192 um on M5)
+   * - South
+     - ``phy_*``, ``cmd_valid``, ``cmd_sid``, below each partition
+     - 2,120
+     - M3 and M5, alternating
+     - as on the north edge
+   * - South
+     - ``cmd_ready``
+     - 8
+     - M7
+     - four M7 tracks (about 0.25 um) east of the ``cmd_valid`` of its pseudo-channel
+   * - South
+     - ``core_clk``, ``core_rst_n``
+     - 2
+     - M5
+     - 0.96 um apart, in the channel between ``u_channel_1`` and ``u_channel_2``
+   * - West
+     - ``apb_*``, ``irq_error``, ``scan_mode``, ``scan_en``, ``scan_in``, ``scan_out``
+     - 160
+     - M4
+     - 0.192 um, upward from just above the band, below the error-log SRAMs
+   * - East
+     - ``fuse_request``, ``fuse_valid``, ``fuse_addr``, ``fuse_map``
+     - 59
+     - M4
+     - 0.192 um, centred on the band
+
+Each north and south signal pin stands straight over the partition pin that it feeds or reads.
+Bit ``556c + k`` of ``tsv_lane`` is above pin ``tsv_lane[k]`` of ``u_channel_c``, and the south buses follow the same rule with their own widths, so the pin pattern repeats on the partition pitch.
+Within each partition, pseudo-channel 0 uses the west half of the edge and pseudo-channel 1 the east half.
+The west pins run in the order ``apb_clk``, ``apb_rst_n``, APB control, ``apb_paddr``, ``apb_pwdata``, ``apb_prdata``, the APB response, ``irq_error``, ``scan_mode``, ``scan_en``, ``scan_in`` and ``scan_out``, and the east pins in the order of the table.
+Take the exact coordinates from ``rdp_top.lef``.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Pin
+     - ``func`` period
+     - ``shift`` period
+     - Domain
+   * - ``core_clk``
+     - south edge, M5, near the middle
+     - 0.833 ns
+     - 10 ns
+     - partitions, output stage, issue capture, lane-map load, error log, scan chains 0 to 35
+   * - ``apb_clk``
+     - west edge, M4, first pin
+     - 10 ns
+     - 10 ns
+     - APB slave and its side of the handshakes, ``irq_error``, scan chain 36
+
+Uncertainty is 25 ps for setup and 8 ps for hold in both modes, with a derate of 5% early and late on every cell and net and of 10% on the SRAMs.
+The two clocks are asynchronous.
+Paths between them are bounded to one core period without clock latency and have no hold check, because the handshakes hold their data and synchronize the request.
+
+``core_clk`` enters at the south edge and a trunk along the band feeds the clock pin of each partition and the leaves of the band.
+The output-stage flops take early taps of the trunk, and the issue capture flops of each channel port hang on an input tap of their own, aimed 25 ps before the output-stage flops.
+Each partition's clock pin is delayed until its registers come within 15 ps of the top's leaves.
+The arrival therefore differs from one interface to the next, and the table below gives it per corner.
+
+Clock arrivals
+~~~~~~~~~~~~~~
+
+The figures are mean ``core_clk`` arrivals at the registers of each interface, from the flat timing run on sign-off's parasitics.
+The flat reference is the mean arrival over the whole block, partitions included, and the flat run counts every top budget from it.
+Sign-off of the top alone takes the mean over the top's own registers, which sits earlier among the output-stage flops.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Registers
+     - SS mean (ps)
+     - FF mean (ps)
+   * - TSV capture flops in the partitions
+     - see runs/flat_timing.txt
+     - see runs/flat_timing.txt
+   * - Issue capture flops (input tap)
+     - see runs/flat_timing.txt
+     - see runs/flat_timing.txt
+   * - Output-stage flops
+     - see runs/flat_timing.txt
+     - see runs/flat_timing.txt
+   * - Fuse flops
+     - see runs/flat_timing.txt
+     - see runs/flat_timing.txt
+   * - Partition port registers
+     - see runs/flat_timing.txt
+     - see runs/flat_timing.txt
+   * - Flat reference
+     - see runs/flat_timing.txt
+     - see runs/flat_timing.txt
+
+Port budgets
+------------
+
+The budgets of every top port and every partition port are given in ``doc/plan.rst``, section "Port budgets", and the handed-off SDC files carry them as input and output delays.
+Each budget is counted from the mean clock arrival at the port registers of the level, so the block's clock insertion delay is not charged to your side.
+In the plain SDC that reference is the clock pin of the register nearest the mean at all three corners, named with ``-reference_pin``.
+The budgets assume that a ``BUFx4_ASAP7_75t_R`` drives every input, the clocks included, and that every output drives 4 fF.
+
+Power
+-----
+
+The block has one VDD and one VSS at 0.7 V.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Layers
+     - Straps
+   * - Partition
+     - M1, M2
+     - rails along every row
+   * - Partition
+     - M5
+     - straps on a pitch of 2.7 um, which are the partition's supply pins and also pick up the reorder SRAMs' M4 rails
+   * - Top
+     - M1, M2
+     - rails along the top's rows
+   * - Top
+     - M5
+     - 0.12 um on 10.8 um, over the band, strip and column only
+   * - Top
+     - M6
+     - 0.288 um on 5.4 um, and over each partition a pair of 0.544 um straps across the middle of its supply pins
+   * - Top
+     - M7
+     - 0.544 um on 5.4 um over the whole die
+   * - Top
+     - M8, M9
+     - 2 um straps spaced 1 um, on a pitch of 6 um per pair, a third of each layer per rail, with the M9 straps as supply pins
+
+Bumps
+~~~~~
+
+Each rail has 40 bumps of 16 um in four rows, on a square pitch of 40 um.
+The VSS bumps are staggered from the VDD bumps by 20 um in both directions, so a VDD pad and its nearest VSS pad stand 28 um apart.
+The bump map ``flow/rdp_top/bumps.toml`` is generated from the floorplan's grid by ``flow/scripts/top_bumps.tcl`` (``make bumps-top``) and is not part of ``build/handoff``, so take it from the same commit as the views.
+It lists the feed points of each pad, every 3 um along each M9 strap of its rail under the pad, rather than the pad outlines, and the pad centres follow from the grid in that script.
+With the block's 196.2 mW of ``rdp_top_freeze_1``, about 0.28 A per rail, each bump carries about 7 mA.
+
+IR drop
+~~~~~~~
+
+Static IR drop is limited to 3% per rail.
+A cell in a partition sees the top's drop at the partition's M5 pins plus the partition's own, so the limit is shared as 0.5% (3.5 mV) for a partition and 2.5% (17.5 mV) for the top.
+Sign-off feeds a partition over its whole M5 pins, and feeds the top at the bump feed points with each partition's load drawn at the middle of each of its supply pins.
+It takes 0.401 ohm per square for M8 and M9, the value of M7, because the kit gives none for them, so check the top's drop again with your own values for those layers.
+
+Power is measured by sign-off's ``power`` check on the activity of the bench run ``test=workload``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Figure
+     - Value
+     - Limit
+     - Run
+   * - Partition
+     - power
+     - 44.3 mW
+     -
+     - ``channel_route_3``
+   * - Partition
+     - IR drop
+     - 0.39% VDD, 0.36% VSS
+     - 0.5%
+     - ``channel_route_3``
+   * - Top
+     - power of the whole block, four partitions included
+     - 196.2 mW
+     -
+     - ``rdp_top_freeze_1`` (``runs/rdp_top_signoff.txt``)
+   * - Top
+     - IR drop, grid estimate
+     - 1.29% VDD, 1.86% VSS (estimate)
+     - 2.5%
+     - ``rdp_top_ir_1``
+   * - Top
+     - IR drop, sign-off
+     - sign-off figure: see runs/rdp_top_signoff.txt
+     - 2.5%
+     - clean ``make signoff`` run
+
+Reset and test
+--------------
+
+Both resets are active low, asserted asynchronously and released through a synchronizer in their own domain.
+The synchronizer also brings the assertion to the logic at a clock edge, so the clock of that domain must run for a reset to take effect.
+The constraints bound each reset pin to one core period and check no hold on it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Pin
+     - What it resets on its own
+   * - ``core_rst_n``
+     - south edge, M5, beside ``core_clk``
+     - Every core-side register (every pseudo-channel disabled, ``cmd_ready`` low), the reorder buffers, the lane maps (back to 63 and unloaded), the error-log state and the counters. It sets ``RESET_STATUS.CORE_RESET``.
+   * - ``apb_rst_n``
+     - west edge, M4
+     - The APB slave, ``RESET_STATUS``, ``irq_error`` and the APB side of the handshakes. Core-side traffic and registers continue untouched.
+
+After a core reset, ``cmd_ready`` stays low for a quiet period of 128 cycles and until the map of its pseudo-channel is loaded.
+``fuse_request`` rises again, so your fuse controller must present all eight maps after every core reset.
+APB accesses to core-side registers during a core reset end with ``apb_pslverr``.
+An APB reset abandons an access that is under way, and whether its write took effect is not defined.
+
+Scan
+~~~~
+
+Both levels have mux-scan chains with one clock domain per chain, and no chain crosses a level boundary.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Level
+     - Clock
+   * - 0 to 7, 8 to 15, 16 to 23, 24 to 31
+     - ``u_channel_0`` to ``u_channel_3``, 8 each
+     - ``core_clk``
+   * - 32 to 35
+     - top
+     - ``core_clk``
+   * - 36
+     - top
+     - ``apb_clk``
+
+Chains are shifted with ``scan_mode`` and ``scan_en`` at 1 and both clocks at a period of 10 ns (100 MHz).
+``scan_mode`` bypasses the reset synchronizers, so the tester drives every reset directly from ``core_rst_n`` and ``apb_rst_n``.
+``scan_en`` selects shift, and the integrated clock gates take it on their test enable.
+In functional operation both are held at 0.
+
+Chain lengths are balanced within each level and come from ``make check-scan``, which traces every chain in the final netlists.
+In the last recorded check the 37 chains held 29,157 flops and the longest held 1,385 (``runs/own_checks.txt``, on the netlists of ``rdp_top_freeze_1``).
+The kit's scan flop ``SDFHx1`` has only an inverting output, so the polarity of a chain depends on its length and on the inverters that repair added, and ``make check-scan`` reports it for each chain.
+
+SRAM models
+-----------
+
+The block uses two SRAMs of the kit that are abstract models, ``fakeregfile_64x64`` (eight per partition, 32 in all, for the reorder buffers) and ``fakeram_256x64`` (two in the west column, for the error log).
+Every figure that depends on their insides is an estimate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Basis
+     - What rests on it
+   * - Timing
+     - The kit's Liberty, a typical view only, used at every corner with a derate of 10% early and late
+     - Paths into and out of the SRAMs, among them the partition's read hop
+   * - Power
+     - The specification's 3 mW per reorder SRAM and 2 mW per error-log SRAM, added to run-time copies of the Liberty files whose placeholder internal power is removed
+     - Power of each level, IR drop and bump current
+   * - Layout
+     - The kit's LEF (8.36 x 28 um and 16.72 x 42 um), with empty cells in the GDS
+     - Partition outline and utilization. DRC and LVS do not see inside the SRAMs.
+
+A real SRAM of another size or pin placement changes the partition floorplan, so the layout and the figures in this note would have to be rebuilt.
+
+Known limits and firmware
+-------------------------
+
+The block cannot detect three cases, because the TSV word carries no sequence tag and group 8 (valid, severity and SID) has no parity.
+Each of them can leave one read carrying another read's data without poison.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Limit
+     - Case
+   * - M1
+     - A spurious burst, such as one whose SID lanes were corrupted, reaches the oldest waiting read of a SID at exactly that SID's ``SID_LATENCY`` and is taken as its data.
+   * - M2
+     - A spurious burst takes the oldest waiting read of a SID, which leaves poisoned as ``TIMING``. The genuine burst of that read then arrives and is taken by the next read of the SID, at exactly its ``SID_LATENCY``.
+   * - M3
+     - A core die returns a burst for a refused issue after the pseudo-channel was enabled again, and the burst lands on a new read at its latency.
+
+Core dies must return a burst only for an accepted issue and never before its issue cycle.
+Firmware has these duties:
+
+- Program ``SID_LATENCY`` for every SID before any traffic, and again after every core reset. While a SID's latency is 0 (its reset value), every burst of that SID is poisoned. A latency must lie between 2 and RL - 8 for bursts to leave with data.
+- Program ``RL`` in ``PC_CFG`` between 12 and 68 while the pseudo-channel is disabled and drained, and read it back. A write at any other time leaves ``RL`` unchanged without an error, and ``PC_CFG`` also accepts values up to 127, which can cause refusals.
+- Treat a refusal as fatal. It sets a bit of ``ERROR_STATUS[23:16]``, raises ``irq_error`` whatever ``IRQ_ENABLE`` holds, and clears ``ENABLE`` of the pseudo-channel. Reset the core side before you enable that pseudo-channel again, as case M3 requires.
