@@ -149,23 +149,25 @@ Sign-off of the top alone takes the mean over the top's own registers, which sit
      - SS mean (ps)
      - FF mean (ps)
    * - TSV capture flops in the partitions
-     - see runs/flat_timing.txt
-     - see runs/flat_timing.txt
+     - 415.0
+     - 238.8
    * - Issue capture flops (input tap)
-     - see runs/flat_timing.txt
-     - see runs/flat_timing.txt
+     - 376.6
+     - 235.3
    * - Output-stage flops
-     - see runs/flat_timing.txt
-     - see runs/flat_timing.txt
+     - 384.1
+     - 239.0
    * - Fuse flops
-     - see runs/flat_timing.txt
-     - see runs/flat_timing.txt
+     - 382.6
+     - 239.3
    * - Partition port registers
-     - see runs/flat_timing.txt
-     - see runs/flat_timing.txt
+     - 419.2
+     - 242.2
    * - Flat reference
-     - see runs/flat_timing.txt
-     - see runs/flat_timing.txt
+     - 414.0
+     - 241.8
+
+Figures of the clean run ``make_signoff_2`` (``runs/flat_timing.txt``), each register taken midway between its early and late arrival.
 
 Port budgets
 ------------
@@ -215,7 +217,7 @@ Each rail has 40 bumps of 16 um in four rows, on a square pitch of 40 um.
 The VSS bumps are staggered from the VDD bumps by 20 um in both directions, so a VDD pad and its nearest VSS pad stand 28 um apart.
 The bump map ``flow/rdp_top/bumps.toml`` is generated from the floorplan's grid by ``flow/scripts/top_bumps.tcl`` (``make bumps-top``) and is not part of ``build/handoff``, so take it from the same commit as the views.
 It lists the feed points of each pad, every 3 um along each M9 strap of its rail under the pad, rather than the pad outlines, and the pad centres follow from the grid in that script.
-With the block's 196.2 mW of ``rdp_top_freeze_1``, about 0.28 A per rail, each bump carries about 7 mA.
+With the block's 195.5 mW of ``make_signoff_2``, about 0.28 A per rail, each bump carries about 7 mA.
 
 IR drop
 ~~~~~~~
@@ -237,29 +239,24 @@ Power is measured by sign-off's ``power`` check on the activity of the bench run
      - Run
    * - Partition
      - power
-     - 44.3 mW
+     - 44.0 mW
      -
-     - ``channel_route_3``
+     - ``make_signoff_2``
    * - Partition
      - IR drop
-     - 0.39% VDD, 0.36% VSS
+     - 0.41% VDD, 0.39% VSS
      - 0.5%
-     - ``channel_route_3``
+     - ``make_signoff_2``
    * - Top
      - power of the whole block, four partitions included
-     - 196.2 mW
+     - 195.5 mW
      -
-     - ``rdp_top_freeze_1`` (``runs/rdp_top_signoff.txt``)
+     - ``make_signoff_2``
    * - Top
-     - IR drop, grid estimate
-     - 1.29% VDD, 1.86% VSS (estimate)
+     - IR drop
+     - 0.96% VDD, 1.33% VSS
      - 2.5%
-     - ``rdp_top_ir_1``
-   * - Top
-     - IR drop, sign-off
-     - sign-off figure: see runs/rdp_top_signoff.txt
-     - 2.5%
-     - clean ``make signoff`` run
+     - ``make_signoff_2``
 
 Reset and test
 --------------
@@ -313,7 +310,7 @@ Chains are shifted with ``scan_mode`` and ``scan_en`` at 1 and both clocks at a 
 In functional operation both are held at 0.
 
 Chain lengths are balanced within each level and come from ``make check-scan``, which traces every chain in the final netlists.
-In the last recorded check the 37 chains held 29,157 flops and the longest held 1,385 (``runs/own_checks.txt``, on the netlists of ``rdp_top_freeze_1``).
+In the clean run ``make_signoff_2`` the 37 chains held 29,149 flops: 735 or 736 in each partition chain, 1,384 or 1,385 in chains 32 to 35 and 84 in chain 36 (``runs/own_checks.txt``).
 The kit's scan flop ``SDFHx1`` has only an inverting output, so the polarity of a chain depends on its length and on the inverters that repair added, and ``make check-scan`` reports it for each chain.
 
 SRAM models

@@ -3,7 +3,7 @@ Sajama-RDP plan
 
 Sajama-RDP is the read-data capture and check path of an HBM3E base die, built in ASAP7 for a core clock of 1.2 GHz.
 Four hardened channel partitions (``rdp_channel``, instances ``u_channel_0`` to ``u_channel_3``) stand side by side between the TSV port on the north edge and a band of top logic (``rdp_top``) along the south edge.
-The block holds 34 SRAMs and, as built, 103,099 cells at synthesis (21,803 per partition and 15,887 in the top) and about 145,000 after layout (28,532 per partition and 30,791 in the top).
+The block holds 34 SRAMs and, as built, 103,069 cells at synthesis (21,845 per partition and 15,689 in the top) and 143,641 standard cells after layout (28,762 per partition and 28,593 in the top, taps and fill excluded), as measured in the clean run ``make_signoff_2``.
 The first plan counted about 110,000 cells (24,000 per partition and 14,000 in the top) before synthesis, and the measured counts replace it, as section "Reorder depth" explains.
 What is seen at the pins and registers is given in the specification "Sajama-RDP interface", and this plan does not repeat it.
 
@@ -26,13 +26,13 @@ Levels
      - ``rdp_channel``
      - 4, all R0
      - M1 to M5, power included
-     - 21,803 at synthesis, 28,532 placed
+     - 21,845 at synthesis, 28,762 placed
      - 8 ``fakeregfile_64x64``
    * - Top
      - ``rdp_top``
      - 1
      - M1 to M7 for signals, M8 and M9 for power only
-     - 15,887 at synthesis, 30,791 placed
+     - 15,689 at synthesis, 28,593 placed
      - 2 ``fakeram_256x64``
 
 Latency
@@ -245,7 +245,7 @@ Budget sums
 ~~~~~~~~~~~
 
 ``make flat-timing`` splits each boundary path at the partition pin, counts both parts from the partition's reference (the mean clock arrival at its registers), and checks that the top's part stays within the partition's budget and that the two parts and the 25 ps of setup uncertainty stay within the period.
-The worst pin of each group at SS in ``func`` (run ``rdp_top_route_3``, flow parasitics):
+The worst pin of each group at SS in ``func`` (clean run ``make_signoff_2``, on sign-off's parasitics):
 
 .. list-table::
    :header-rows: 1
@@ -258,97 +258,97 @@ The worst pin of each group at SS in ``func`` (run ``rdp_top_route_3``, flow par
      - Left of 833 ps
    * - ``tsv_lane``
      - input 520 ps
-     - 504.0
-     - 220.0
-     - 728.2
-     - 104.8
+     - 487.2
+     - 218.8
+     - 721.2
+     - 111.8
    * - ``scan_in``
      - input 585 ps
-     - 583.3
-     - 222.2
-     - 801.0
-     - 32.0
+     - 575.5
+     - 218.3
+     - 796.2
+     - 36.8
    * - ``cmd_*``
      - input 350 ps
-     - 342.8
-     - 406.5
-     - 744.2
-     - 88.8
+     - 229.6
+     - 403.0
+     - 644.8
+     - 188.2
    * - ``cfg_rl``
      - input 440 ps
-     - 388.0
-     - 317.7
-     - 719.7
-     - 113.3
+     - 388.7
+     - 313.8
+     - 701.5
+     - 131.5
    * - ``cfg_sid_latency``
      - input 430 ps
-     - 411.8
-     - 351.0
-     - 739.7
-     - 93.3
+     - 397.6
+     - 348.3
+     - 726.5
+     - 106.5
    * - ``map_value``
      - input 465 ps
-     - 409.1
-     - 286.4
-     - 686.0
-     - 147.0
+     - 385.4
+     - 281.6
+     - 661.5
+     - 171.5
    * - ``map_valid``
      - input 340 ps
-     - 333.5
-     - 367.7
-     - 720.8
-     - 112.2
+     - 283.7
+     - 358.3
+     - 654.4
+     - 178.6
    * - ``map_sel``
      - input 340 ps
-     - 302.3
-     - 371.3
-     - 698.5
-     - 134.5
+     - 252.0
+     - 367.2
+     - 644.2
+     - 188.8
    * - ``rst_n``
      - input 300 ps
-     - 182.4
-     - 415.8
-     - 623.2
-     - 209.8
+     - 183.7
+     - 410.3
+     - 608.5
+     - 224.5
    * - ``burst_open``
      - input 450 ps
-     - 417.2
-     - 228.4
-     - 668.7
-     - 164.3
+     - 322.3
+     - 228.1
+     - 554.6
+     - 278.4
    * - ``phy_*``
      - output 400 ps
-     - 339.4
-     - 275.3
-     - 568.1
-     - 264.9
+     - 312.9
+     - 270.2
+     - 539.8
+     - 293.2
    * - ``busy``
      - output 400 ps
-     - 217.8
-     - 212.5
-     - 439.6
-     - 393.4
+     - 176.1
+     - 207.2
+     - 404.0
+     - 429.0
    * - ``burst_dropped``
      - output 400 ps
-     - 202.1
-     - 233.7
-     - 435.3
-     - 397.7
+     - 198.3
+     - 228.5
+     - 409.1
+     - 423.9
    * - ``rec_*``
      - output 400 ps
-     - 244.0
-     - 243.1
-     - 472.5
-     - 360.5
+     - 205.4
+     - 239.5
+     - 441.7
+     - 391.3
    * - ``scan_out``
      - output 550 ps
-     - 502.0
-     - 251.7
-     - 733.2
-     - 99.8
+     - 506.7
+     - 244.5
+     - 733.4
+     - 99.6
 
-The scan inputs are the tightest: the chain heads of ``u_channel_3`` stand 330 um of band east of the west scan pins, and their sum leaves 32 ps.
-At FF every top part is at least 63 ps inside its budget.
+The scan inputs are the tightest: the chain heads of ``u_channel_3`` stand 330 um of band east of the west scan pins, their top part is 9.5 ps inside its budget and their sum leaves 36.8 ps.
+At FF every top part is at least 65.8 ps inside its budget.
 
 TSV capture
 ~~~~~~~~~~~
@@ -532,6 +532,38 @@ Inside a partition the macro clock pins hang on the register tree, not on a tree
 Port registers of each level must stay within the sign-off port-skew window of each other.
 ``apb_clk`` is built as a small tree inside the west column.
 
+Clock arrivals
+~~~~~~~~~~~~~~
+
+Mean ``core_clk`` arrival at the registers of each interface in the clean run ``make_signoff_2``, on sign-off's parasitics, each register taken midway between its early and late arrival:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Registers
+     - SS (ps)
+     - FF (ps)
+   * - TSV capture flops in the partitions
+     - 415.0
+     - 238.8
+   * - Issue capture flops (input tap)
+     - 376.6
+     - 235.3
+   * - Output-stage flops
+     - 384.1
+     - 239.0
+   * - Fuse flops
+     - 382.6
+     - 239.3
+   * - Partition port registers (outputs)
+     - 419.2
+     - 242.2
+   * - Flat reference (mean over all registers)
+     - 414.0
+     - 241.8
+
+Flat timing counts every top budget from a register nearest the flat mean, and sign-off of the top from the mean of the top's own registers, which sits among the output-stage flops.
+
 Power
 -----
 
@@ -612,7 +644,7 @@ The first partition grid, with straps on 5.4 um, dropped 0.45% against the 0.5% 
      - 2 x 2 mW
      - 4 mW
    * - Logic
-     - about 145,000 placed cells at full rate
+     - 143,641 placed cells at full rate
      - 0.1 to 0.2 W
    * - Total
      - on 402 x 161 um, about 0.065 mm²
@@ -656,8 +688,8 @@ A depth above 64 needs a second set of macros and breaks the count of 34 SRAMs.
 The depth is set after the first synthesis, from its cell counts and the placed utilization in ``runs/``.
 The first synthesis gave 17,995 cells for a partition at depth 64 (21,964 with the registers kept for sign-off's checks) and 16,045 for the top logic, against estimates of 24,000 and 14,000, so the depth stays at 64, which is the nearest to the estimate within the range.
 The cell counts of the levels are therefore the measured ones, not the estimate.
-A partition holds 21,803 cells at synthesis with the registers kept for sign-off's checks (17,995 without them), and the top 15,887.
-Layout adds taps, the clock trees, hold and repair buffers and, in the top, the 2,224 TSV port buffers and the output-stage buffers, which gives 28,532 placed cells per partition (taps and fill excluded) and 30,791 in the top (taps included, fill excluded).
+A partition holds 21,845 cells at synthesis with the registers kept for sign-off's checks (17,995 without them at the first synthesis), and the top 15,689.
+Layout adds the clock trees, hold and repair buffers and, in the top, the 2,224 TSV port buffers and the output-stage buffers, which gives 28,762 placed cells per partition and 28,593 in the top, taps and fill excluded (``make_signoff_2``).
 Nothing was added or left out to reach a count: the function is the specification's at the largest depth that 34 macros allow.
 When you change ``ROB_DEPTH``, check that the RL values that firmware programs stay within the legal range.
 

@@ -89,6 +89,16 @@ Area counts standard cells with taps and the eight macros (1,873 um2), over the 
      - 6,067
      - 52.3%
      - 28,532
+   * - ``channel_route_4``, clean run ``make_signoff_2``
+     - routed, 0 DRC, SIGNOFF PASS
+     - 86.4 x 134.19
+     - +20.4
+     - 0
+     - +17.5
+     - 0
+     - 6,071
+     - 52.4%
+     - 28,762
    * - ``rdp_top_place_1``, first run
      - detailed placement
      - 381.73 x 163.08
@@ -246,5 +256,14 @@ Overflow is counted at global route and violations after detailed routing, and a
      - 0
      - 4,181
      - 30,791
+   * - ``rdp_top_route_3``, partition budgets from the top's delays, tap 25 ps before the output stage; clean run ``make_signoff_2``, SIGNOFF PASS
+     - routed, ECO, 0 DRC
+     - +16.2
+     - 0
+     - +6.9
+     - 127
+     - 0
+     - 4,142
+     - 30,726
 
-The records of these runs are ``rdp_top_cts_1.rst``, ``rdp_top_route_1.rst`` and ``rdp_top_route_2.rst``, ``channel_freeze_1.rst`` for the resize of both levels, ``channel_route_3.rst`` for the partition rebuilt in the closure, and ``rdp_top_ir_1.rst`` for the study of the top's drop. The sign-off figures of ``rdp_top_freeze_1`` are those of the sign-off run (``rdp_top_signoff.txt``).
+The records of these runs are ``rdp_top_cts_1.rst``, ``rdp_top_route_1.rst`` and ``rdp_top_route_2.rst``, ``channel_freeze_1.rst`` for the resize of both levels, ``channel_route_3.rst`` for the partition rebuilt in the closure, and ``rdp_top_ir_1.rst`` for the study of the top's drop, ``rdp_top_route_3.rst`` for the budgets, and ``make_signoff_1.rst`` and ``make_signoff_2.rst`` for the two clean runs of ``make signoff``. The sign-off figures of ``rdp_top_freeze_1`` are those of the sign-off run (``rdp_top_signoff.txt``).
