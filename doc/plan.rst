@@ -484,7 +484,7 @@ East and west pins use the horizontal M4 at 0.192 um.
      - 19%
 
 The partition's south edge is the densest, with 628 outputs, 120 inputs and ``core_clk``.
-Its M5 power straps cover a few percent of the M5 slots, which still leaves over 25% free.
+Its M5 power straps, a pair every 2.7 um, take about an eighth of the M5 slots, and the pins keep to the rest (``make check-floorplan``).
 The 1,080 bits that cross a partition's height (2 x 278 in and 2 x 262 out) take about a quarter of the 4,277 vertical tracks of M3 and M5 over 88 um, and they use M5 where they pass the macros.
 
 Clocks
@@ -626,10 +626,11 @@ Via arrays at every crossing of M6 to M7 and of M8 to M9 use coarser cut pitches
 Signal routing keeps M2 to M7, and M6 and M7 over the partitions carry the top's signals across them.
 
 With a sheet of about 1.2 ohm per square per rail on M8 and M9, the same bumps give about 3 to 5 mV down to M8 (estimate from the IR runs in ``runs/rdp_top_ir_1.rst``), and the drop from M7 to a partition's M5 pins takes another 5 to 8 mV.
-The top is expected at about 1.3% on VDD and 1.9% on VSS, against its share of 2.5%, and sign-off ``ir`` at the top measures it.
+The IR runs expected the top at about 1.3% on VDD and 1.9% on VSS, and sign-off ``ir`` measured 0.96% and 1.33% against its share of 2.5% in the clean run ``make_signoff_2``, at 195.5 mW for the block (estimate, on the abstract SRAM models).
 
 A partition carries its current from its M5 straps down to the rails over at most 1.35 um of rail, through one via stack at each rail crossing.
 The first partition grid, with straps on 5.4 um, dropped 0.45% against the 0.5% share (run ``channel_freeze_1``), so the pitch was halved to 2.7 um, which halves both the rail length and the current of each stack.
+The partition then dropped 0.41% (VDD) and 0.39% (VSS) in ``make_signoff_2``, so the rest of its drop sits in the single-cut via stacks from M2 to M5.
 
 .. list-table:: Power estimate
    :header-rows: 1
