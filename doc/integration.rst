@@ -47,6 +47,7 @@ From a clean checkout, run ``make signoff`` and then ``make handoff``.
 ``make handoff`` only reads the signed-off databases (``build/so/LEVEL`` and the flow's final GDS) and never starts a layout stage.
 It writes ``MANIFEST.txt`` last, after every SDC file has been read back unchanged into a fresh session and the top's Liberty views have matched the top's own timing within 3 ps at every corner (``make handoff-check``).
 A folder without a manifest is therefore incomplete.
+The databases of release 1.0 passed sign-off at both levels in the clean run ``make_signoff_2`` and again with the release bars of ``signoff run --release`` (``runs/release_1.rst``).
 
 You need the sign-off command ``signoff`` on the path, OpenROAD-flow-scripts in ``$FLOW_HOME`` with its ASAP7 platform, OpenROAD, Verilator and KLayout with its Python module.
 The synthesis, layout, simulation and equivalence tools and their versions are listed in ``tools/README.rst``.

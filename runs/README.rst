@@ -266,4 +266,4 @@ Overflow is counted at global route and violations after detailed routing, and a
      - 4,142
      - 30,726
 
-The records of these runs are ``rdp_top_cts_1.rst``, ``rdp_top_route_1.rst`` and ``rdp_top_route_2.rst``, ``channel_freeze_1.rst`` for the resize of both levels, ``channel_route_3.rst`` for the partition rebuilt in the closure, and ``rdp_top_ir_1.rst`` for the study of the top's drop, ``rdp_top_route_3.rst`` for the budgets, and ``make_signoff_1.rst`` and ``make_signoff_2.rst`` for the two clean runs of ``make signoff``. The sign-off figures of ``rdp_top_freeze_1`` are those of the sign-off run (``rdp_top_signoff.txt``).
+The records of these runs are ``rdp_top_cts_1.rst``, ``rdp_top_route_1.rst`` and ``rdp_top_route_2.rst``, ``channel_freeze_1.rst`` for the resize of both levels, ``channel_route_3.rst`` for the partition rebuilt in the closure, and ``rdp_top_ir_1.rst`` for the study of the top's drop, ``rdp_top_route_3.rst`` for the budgets, ``make_signoff_1.rst`` and ``make_signoff_2.rst`` for the two clean runs of ``make signoff``, and ``release_1.rst`` for the release bars of both levels. The sign-off figures of ``rdp_top_freeze_1`` are those of the sign-off run (``rdp_top_signoff.txt``).

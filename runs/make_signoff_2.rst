@@ -106,4 +106,4 @@ What is thin
 
 - The ``cmd_*`` inputs meet flat setup by 0.2 ps at SS. Their window lies between the top's hold check, which counts them from the early reference of the top's port registers, and flat timing's reference, which the partitions' registers put about 30 ps later. A later input tap costs hold at the top, and an earlier one leaves the port-skew window of sign-off (``rdp_top_route_2.rst``, ``make_signoff_1.rst``).
 - Hold at FF is 8.0 to 8.8 ps on the TSV inputs and on internal paths in flat timing, against 4 to 6 ps by which a block's hold was seen to fall from its own run to a flat one on this kit.
-- ``signoff run --release`` passed for ``rdp_channel`` on these databases (29 checks, the record compared, ``runs/release_rdp_channel.txt``). The top's release run was not made, because the clean run took 90 minutes of the session.
+- ``signoff run --release`` later passed at both levels on these databases, with the bench of commit ``81140ef`` (``release_1.rst``). The mutant draw of this run left one survivor at the top (``rdp_top_signoff.txt``), which that bench now catches.
