@@ -23,6 +23,23 @@ foreach corner {slow fast} {
     [worst_slack -max -corner $corner] [worst_slack -min -corner $corner]]
 }
 
+# Keep the tracks beside the partition clock feeds free while the ECO routes
+# The partitions' clock arrival sets the mean arrival from which the interface budgets count, and a new wire
+# beside a feed would load it. The strips cover the tracks that the released layout leaves empty there.
+source $::env(HOLDOFF_KEEPOUT)
+set keepout {}
+foreach strip $holdoff_keepout {
+  lassign $strip layer_name axis line start end
+  set layer [[$db getTech] findLayer $layer_name]
+  set half [expr {[$layer getWidth] / 2}]
+  if {$axis eq "y"} {
+    lappend keepout [odb::dbObstruction_create $block $layer $start [expr {$line - $half}] $end [expr {$line + $half}]]
+  } else {
+    lappend keepout [odb::dbObstruction_create $block $layer [expr {$line - $half}] $start [expr {$line + $half}] $end]
+  }
+}
+puts "holdoff eco: [llength $keepout] strips beside the partition clock feeds kept free while routing"
+
 # Take the fillers out and open incremental global routing
 remove_fillers
 global_route -start_incremental
@@ -410,7 +427,9 @@ puts "holdoff eco: $retapped inputs moved to nearer buffered copies of their sig
 # Clock each new register from a new leaf beside the leaf of its nearest neighbour
 # The new leaf buffer copies that leaf's buffer and hangs on the same parent net, so the register lands at
 # about its neighbours' clock arrival, while every existing leaf keeps its load, slew and latency. The bits of
-# one register share a leaf, so that its own paths see no skew.
+# one register share a leaf, so that its own paths see no skew. The new buffer stands beside the one it copies,
+# so that the parent net, which clocks many registers, gains only a short branch, and the new leaf net carries
+# the way to the new flops.
 proc leaf_sinks {net} {
   set sinks 0
   foreach iterm [$net getITerms] {
@@ -476,27 +495,67 @@ dict for {stem members} $groups {
   touch $clock_net
   dict set added $buffer_name $buffer
   dict incr added_types [[$leaf_buffer getMaster] getName]
-  dict set places $buffer_name $place
+  dict set places $buffer_name [center $leaf_buffer]
   dict set leaves [$clock_net getName] [llength $members]
   puts "holdoff eco: clock leaf [$clock_net getName] of [llength $members] sinks on [$parent getName], beside [$nearest getName]"
   incr clock_buffers
 }
 puts "holdoff eco: [llength $clock_pins] new flops on $clock_buffers new clock leaves, not stitched into scan"
 
-# Legalize the new cells with every other cell locked
+# Halo round the cells that drive the partition clock feeds, which no new cell may enter
+# It reaches two rows above and below and the given distance to either side.
+set feed_halos {}
+foreach name $holdoff_feed_cells {
+  set box [[find_inst $name] getBBox]
+  set row [expr {[$box yMax] - [$box yMin]}]
+  set reach [expr {round($::env(HOLDOFF_FEED_HALO) * $dbu)}]
+  lappend feed_halos [list [expr {[$box xMin] - $reach}] [expr {[$box yMin] - 2 * $row}] \
+                        [expr {[$box xMax] + $reach}] [expr {[$box yMax] + 2 * $row}]]
+}
+
+proc in_halo {inst} {
+  global feed_halos
+  set box [$inst getBBox]
+  foreach halo $feed_halos {
+    lassign $halo x1 y1 x2 y2
+    if {[$box xMax] > $x1 && [$box xMin] < $x2 && [$box yMax] > $y1 && [$box yMin] < $y2} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Legalize the new cells with every other cell locked, outside the feed halos
 proc legalize {fresh} {
-  global status
-  foreach inst [[ord::get_db_block] getInsts] {
+  global status feed_halos
+  set block [ord::get_db_block]
+  foreach inst [$block getInsts] {
     if {![dict exists $fresh [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
       $inst setPlacementStatus LOCKED
     }
   }
+  set blockages {}
+  foreach halo $feed_halos {
+    lappend blockages [odb::dbBlockage_create $block {*}$halo]
+  }
   detailed_placement
-  foreach inst [[ord::get_db_block] getInsts] {
+  foreach blockage $blockages {
+    odb::dbBlockage_destroy $blockage
+  }
+  foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[dict exists $status $name]} {
       $inst setPlacementStatus [dict get $status $name]
     }
+  }
+  set inside {}
+  dict for {name inst} $fresh {
+    if {[in_halo $inst]} {
+      lappend inside $name
+    }
+  }
+  if {[llength $inside] > 0} {
+    error "holdoff eco: new cells inside a clock feed halo: $inside"
   }
 }
 
@@ -632,6 +691,122 @@ proc repair_patch {} {
   touch_changed $earlier
 }
 
+# Hold the wiring of every net that the round does not route, apart from wires over the new cells
+# The router rips up and reroutes untouched neighbours, clock trunks included, wherever a new wire meets them.
+# While it runs, each held net is marked special, and the router keeps the wiring of a special net as it is;
+# afterwards the mark goes. A net with a wire on M1 to M4 within the reach of a new cell stays free, so that
+# the router can open the way to the cell's pins, unless it is a clock net. Each held net's wire is measured
+# before and after, and the stage stops if the router changed one.
+proc hold_nets {reach} {
+  global touched added
+  set block [ord::get_db_block]
+  set bin 5000
+  set near [dict create]
+  set reach [expr {round($reach * [$block getDbUnitsPerMicron])}]
+  dict for {name inst} $added {
+    set box [$inst getBBox]
+    set x1 [expr {[$box xMin] - $reach}]
+    set y1 [expr {[$box yMin] - $reach}]
+    set x2 [expr {[$box xMax] + $reach}]
+    set y2 [expr {[$box yMax] + $reach}]
+    for {set x [expr {$x1 / $bin}]} {$x <= $x2 / $bin} {incr x} {
+      for {set y [expr {$y1 / $bin}]} {$y <= $y2 / $bin} {incr y} {
+        dict lappend near "$x,$y" [list $x1 $y1 $x2 $y2]
+      }
+    }
+  }
+  set held [dict create]
+  set free 0
+  set path [odb::dbWirePath]
+  set path_shape [odb::dbWirePathShape]
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [dict exists $touched [$net getName]]} continue
+    set wire [$net getWire]
+    if {$wire eq "NULL" || [string match "_0000000000000000_*" $wire]} continue
+    set over 0
+    set shapes 0
+    set walker [odb::dbWirePathItr]
+    $walker begin $wire
+    while {[$walker getNextPath $path]} {
+      while {[$walker getNextShape $path_shape]} {
+        incr shapes
+        if {$over || [$net getSigType] eq "CLOCK"} continue
+        set shape [$path_shape cget -shape]
+        if {[$shape isVia]} {
+          set via [$shape getTechVia]
+          if {$via eq "NULL"} {
+            set via [$shape getVia]
+          }
+          set level [[$via getBottomLayer] getRoutingLevel]
+        } else {
+          set level [[$shape getTechLayer] getRoutingLevel]
+        }
+        if {$level > 4} continue
+        set x1 [$shape xMin]
+        set y1 [$shape yMin]
+        set x2 [$shape xMax]
+        set y2 [$shape yMax]
+        for {set x [expr {$x1 / $bin}]} {$x <= $x2 / $bin && !$over} {incr x} {
+          for {set y [expr {$y1 / $bin}]} {$y <= $y2 / $bin && !$over} {incr y} {
+            if {![dict exists $near "$x,$y"]} continue
+            foreach cell [dict get $near "$x,$y"] {
+              lassign $cell a1 b1 a2 b2
+              if {$x2 > $a1 && $x1 < $a2 && $y2 > $b1 && $y1 < $b2} {
+                set over 1
+                break
+              }
+            }
+          }
+        }
+      }
+    }
+    if {$over} {
+      incr free
+      continue
+    }
+    $net setSpecial
+    dict set held [$net getName] [list $shapes [$wire getLength]]
+  }
+  puts "holdoff eco: [dict size $held] untouched nets held, $free left free beside new cells"
+  return $held
+}
+
+proc release_net {name} {
+  [[ord::get_db_block] findNet $name] clearSpecial
+}
+
+# Release the held nets and check that each kept its wire
+proc release_nets {held} {
+  set block [ord::get_db_block]
+  set path [odb::dbWirePath]
+  set path_shape [odb::dbWirePathShape]
+  set changed {}
+  dict for {name figures} $held {
+    set net [$block findNet $name]
+    $net clearSpecial
+    set wire [$net getWire]
+    set shapes 0
+    set length 0
+    if {$wire ne "NULL" && ![string match "_0000000000000000_*" $wire]} {
+      set walker [odb::dbWirePathItr]
+      $walker begin $wire
+      while {[$walker getNextPath $path]} {
+        while {[$walker getNextShape $path_shape]} {
+          incr shapes
+        }
+      }
+      set length [$wire getLength]
+    }
+    if {[list $shapes $length] ne $figures} {
+      lappend changed $name
+    }
+  }
+  if {[llength $changed] > 0} {
+    error "holdoff eco: the router changed [llength $changed] held nets: [lrange $changed 0 19]"
+  }
+  puts "holdoff eco: [dict size $held] held nets released, each with the wire it had"
+}
+
 # Route the nets whose pins changed
 proc route_changes {round} {
   global touched
@@ -651,10 +826,11 @@ proc route_changes {round} {
   global_route -end_incremental
   set drc_report $::env(REPORTS_DIR)/holdoff_route_drc_$round.rpt
   set route_args [list -output_drc $drc_report -droute_end_iter 64 -verbose 1]
+  set held [hold_nets $::env(HOLDOFF_FREE_REACH)]
 
   # Route again once where a pin of an untouched net has no access point
-  # The router can stop on such a pin (DRT-1231). The wires of the nets that the message names are taken off
-  # as well, and the route repeated.
+  # The router can stop on such a pin (DRT-1231). The nets that the message names are released, their wires
+  # taken off, and the route repeated.
   if {[catch {detailed_route {*}$route_args} message]} {
     if {![string match *DRT-1231* $message]} {
       error $message
@@ -666,10 +842,16 @@ proc route_changes {round} {
       if {$inst eq "NULL"} continue
       set iterm [$inst findITerm [string range $word [expr {$slash + 1}] end]]
       if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
-      set wire [[$iterm getNet] getWire]
+      set net [$iterm getNet]
+      if {[dict exists $held [$net getName]]} {
+        release_net [$net getName]
+        dict unset held [$net getName]
+      }
+      set wire [$net getWire]
       if {$wire ne "NULL" && ![string match "_0000000000000000_*" $wire]} {
         odb::dbWire_destroy $wire
       }
+      incr rerouted
       incr extra
     }
     if {$extra == 0} {
@@ -678,6 +860,7 @@ proc route_changes {round} {
     puts "holdoff eco: round $round routes again after DRT-1231, with $extra more nets"
     detailed_route {*}$route_args
   }
+  release_nets $held
   set violations 0
   if {[file exists $drc_report]} {
     set handle [open $drc_report]
@@ -704,7 +887,7 @@ proc extract_routed {round} {
   file delete $spef
 }
 
-# Repair and route in rounds until the patch meets timing on extracted wires
+# Repair and route in rounds until the patch meets the repair's margins on extracted wires
 define_process_corner -ext_model_index 0 X
 set rerouted [dict create]
 for {set round 1} {1} {incr round} {
@@ -713,7 +896,7 @@ for {set round 1} {1} {incr round} {
   dict incr rerouted $round $count
   extract_routed $round
   lassign [report_patch "round $round routed" $patch_ends] setup hold
-  if {($setup >= 0 && $hold >= 0) || $round == 3} break
+  if {($setup >= $::env(SETUP_SLACK_MARGIN) && $hold >= $::env(HOLD_SLACK_MARGIN)) || $round == 3} break
   global_route -start_incremental
 }
 check_placement -verbose
@@ -766,6 +949,12 @@ puts "holdoff eco: [dict size $scan_after] scan flops, $broken of them fed from 
 if {$broken > 0} {
   error "holdoff eco: the patch broke $broken scan links"
 }
+
+# Free the strips beside the partition clock feeds
+foreach obstruction $keepout {
+  odb::dbObstruction_destroy $obstruction
+}
+puts "holdoff eco: [llength $keepout] strips freed, [llength [$block getObstructions]] obstructions left"
 
 # Fill, connect the supplies and write the stage
 filler_placement $::env(FILL_CELLS)

@@ -32,15 +32,25 @@ $(HOLDOFF_PATCH): $(HOLDOFF_SYNTH)/synth.v $(RELEASED_SYNTH) $(RELEASED_TOP)/6_f
 
 holdoff-patch: $(HOLDOFF_PATCH)
 
+# Tracks beside the partition clock feeds of the released top, which the ECO keeps free while it routes
+HOLDOFF_KEEPOUT := $(HOLDOFF_SYNTH)/patch/feed_keepout.tcl
+
+$(HOLDOFF_KEEPOUT): $(RELEASED_TOP)/6_final.def flow/eco/feed_keepout.py
+	mkdir -p $(dir $@)
+	python3 flow/eco/feed_keepout.py --def $(RELEASED_TOP)/6_final.def --tcl $@.tmp
+	mv $@.tmp $@
+
 # ECO stage on the routed top, as the flow variant holdoff
 # The released layout is copied, patched and routed where it changed, then reported and streamed by the flow.
+# New cells keep 3 um from the cells that drive a partition clock feed, and only nets with a wire on M1 to M4
+# within 1 um of a new cell may be rerouted besides the patch's own.
 HOLDOFF_RESULTS := build/rdp_top/results/asap7/rdp_top/holdoff
 HOLDOFF_LOGS := build/rdp_top/logs/asap7/rdp_top/holdoff
 HOLDOFF_REPORTS := build/rdp_top/reports/asap7/rdp_top/holdoff
 HOLDOFF_MAKE = $(ORFS_MAKE) DESIGN_CONFIG=$(CURDIR)/flow/rdp_top/config.mk FLOW_VARIANT=holdoff
 
 $(HOLDOFF_RESULTS)/6_1_fill.odb: NUM_CORES = 4
-$(HOLDOFF_RESULTS)/6_1_fill.odb: $(HOLDOFF_PATCH) $(RELEASED_TOP)/6_final.odb $(RELEASED_TOP)/6_final.spef \
+$(HOLDOFF_RESULTS)/6_1_fill.odb: $(HOLDOFF_PATCH) $(HOLDOFF_KEEPOUT) $(RELEASED_TOP)/6_final.odb $(RELEASED_TOP)/6_final.spef \
   flow/eco/holdoff_eco.tcl flow/scripts/top_report.tcl
 	rm -rf $(HOLDOFF_RESULTS) $(HOLDOFF_LOGS) $(HOLDOFF_REPORTS) build/rdp_top/objects/asap7/rdp_top/holdoff
 	mkdir -p $(HOLDOFF_RESULTS)
@@ -49,7 +59,8 @@ $(HOLDOFF_RESULTS)/6_1_fill.odb: $(HOLDOFF_PATCH) $(RELEASED_TOP)/6_final.odb $(
 	$(HOLDOFF_MAKE) REPORT_STAGE=6_final REPORT_MODE=func RUN_SCRIPT=$(CURDIR)/flow/scripts/top_report.tcl \
 	  RUN_LOG_NAME_STEM=6_0_released_top_report_func run > /dev/null
 	grep "^top report:" $(HOLDOFF_LOGS)/6_0_released_top_report_func.log
-	$(HOLDOFF_MAKE) HOLDOFF_PATCH=$(CURDIR)/$(HOLDOFF_PATCH) HOLDOFF_SPEF=$(CURDIR)/$(HOLDOFF_RESULTS)/6_final.spef \
+	$(HOLDOFF_MAKE) HOLDOFF_PATCH=$(CURDIR)/$(HOLDOFF_PATCH) HOLDOFF_KEEPOUT=$(CURDIR)/$(HOLDOFF_KEEPOUT) \
+	  HOLDOFF_FEED_HALO=3 HOLDOFF_FREE_REACH=1 HOLDOFF_SPEF=$(CURDIR)/$(HOLDOFF_RESULTS)/6_final.spef \
 	  RUN_SCRIPT=$(CURDIR)/flow/eco/holdoff_eco.tcl RUN_LOG_NAME_STEM=6_1_holdoff_eco run > /dev/null
 	grep "^holdoff eco:" $(HOLDOFF_LOGS)/6_1_holdoff_eco.log | grep -v "removed cell\|  moved"
 	test -s $@
