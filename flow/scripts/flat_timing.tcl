@@ -124,7 +124,7 @@ dict for {interface groups} $interfaces {
   foreach delay {max min} {
     set slack [worst_interface_slack $groups $delay]
     if {$slack ne "none"} {
-      set slack [format %.1f $slack]
+      set slack [format %.2f $slack]
     }
     append result " $slack"
   }

@@ -132,8 +132,9 @@ if [ "${#finished[@]}" -gt 0 ]; then
                         if (!(("slack:" name ":" side) in lacking)) fail(run " found no " side " path in " name)
                     } else if (!number(value)) {
                         fail(run " gave an unreadable " side " slack " value " for " name)
-                    } else if (value < 0) {
-                        miss = -value
+                    } else if (value < 0 || value ~ /^-/) {
+                        # A miss under half the last digit prints as -0.00 and still fails
+                        miss = value < 0 ? -value : "less than 0.005"
                         fail(run " " name " misses " side " by " miss " ps")
                     }
                 }
