@@ -1,13 +1,15 @@
 #!/usr/bin/env python3
-"""Keep-out strips beside the partition clock feeds of the released top.
+"""Keep-out strips beside the partition clock feeds and the spaced clock nets of the released top.
 
 The clock of each partition enters it through a chain of single-sink nets: the tree's leaf and the feed
 buffers in the top. Their arrival sets the partition's clock and with it the mean arrival from which the
 interface budgets count, so the hold-off ECO must not route new wires beside them. This script reads the
 routed DEF of the released top, finds those nets, and lists the tracks beside their wires on M4 to M7 that
-the released layout leaves empty, from the next track (the second where a non-default rule already doubles
-the spacing) to the last track given. The ECO stage blocks these strips while it routes and frees them
-afterwards, and keeps its new cells off a halo round the feed buffers.
+the released layout leaves empty, from the first track to the last track given. The ECO stage holds the
+nets that it does not route, and the router keeps no non-default spacing to a held net, so the script also
+lists the first track beside every other net with a non-default rule (the clock tree's), which that rule
+kept free. The ECO stage blocks the strips beside held nets while it routes and frees them afterwards, and
+keeps its new cells off a halo round the feed buffers.
 
 Output: a Tcl file that sets holdoff_keepout to a list of {layer axis coordinate start end net}, where axis
 is x for a vertical strip at x = coordinate from y = start to y = end, and y for a horizontal one, and
@@ -176,10 +178,29 @@ def main():
     if not protected:
         sys.exit("feed_keepout: no partition clock feed found in %s" % args.def_file)
 
+    # Shapes by layer in square bins, to find the neighbours of a strip quickly
+    BIN = 2000
+    binned = {}
+    for layer in LAYERS:
+        index = defaultdict(list)
+        for box in shapes[layer]:
+            for bx in range(box[1] // BIN, box[3] // BIN + 1):
+                for by in range(box[2] // BIN, box[4] // BIN + 1):
+                    index[(bx, by)].append(box)
+        binned[layer] = index
+
+    def near(layer, x1, y1, x2, y2):
+        found = {}
+        for bx in range(x1 // BIN, x2 // BIN + 1):
+            for by in range(y1 // BIN, y2 // BIN + 1):
+                for box in binned[layer].get((bx, by), ()):
+                    found[id(box)] = box
+        return found.values()
+
     strips = []
     for layer in LAYERS:
         for box in shapes[layer]:
-            if box[0] not in protected or box[5] is None:
+            if box[5] is None or not (box[0] in protected or box[0] in spaced):
                 continue
             x1, y1, x2, y2 = box[5]
             horizontal = y1 == y2 and x1 != x2
@@ -190,14 +211,19 @@ def main():
             start, count, step = tracks[(layer, "Y" if horizontal else "X")]
             centre = y1 if horizontal else x1
             low, high = (min(x1, x2), max(x1, x2)) if horizontal else (min(y1, y2), max(y1, y2))
-            for offset in range(2 if box[0] in spaced else 1, args.tracks + 1):
+            for offset in range(1, (args.tracks if box[0] in protected else 1) + 1):
                 for side in (-1, 1):
                     line = centre + side * offset * step
-                    # Any other shape on the strip's track or the tracks beside it cuts the strip, with two
-                    # pitches to spare at either end, so that the strip meets no end-of-line or corner rule
-                    reach = 2 * step - WIDTH[layer] // 2
+                    # Any other shape on the strip's own track cuts the strip, with a pitch to spare at either
+                    # end. A strip may still meet a held wire closer than an end-of-line or corner rule wants;
+                    # the router cannot mend that, and it goes with the strip.
+                    reach = step - WIDTH[layer] // 2
                     blocked = []
-                    for other in shapes[layer]:
+                    if horizontal:
+                        window = (low - 3 * step, line - 2 * step, high + 3 * step, line + 2 * step)
+                    else:
+                        window = (line - 2 * step, low - 3 * step, line + 2 * step, high + 3 * step)
+                    for other in near(layer, *window):
                         if other is box:
                             continue
                         _, a1, b1, a2, b2, _ = other
@@ -205,9 +231,9 @@ def main():
                         along_low, along_high = (a1, a2) if horizontal else (b1, b2)
                         if across_high <= line - reach or across_low >= line + reach:
                             continue
-                        if along_high < low - 2 * step or along_low > high + 2 * step:
+                        if along_high < low - step or along_low > high + step:
                             continue
-                        blocked.append((along_low - 2 * step, along_high + 2 * step))
+                        blocked.append((along_low - step, along_high + step))
                     for part_low, part_high in free_intervals(low, high, blocked):
                         if part_high - part_low >= args.min_length:
                             strips.append((layer, "y" if horizontal else "x", line, part_low, part_high, box[0]))
@@ -223,8 +249,8 @@ def main():
         cells = sorted({driver_of[net] for net in protected if net in driver_of})
         handle.write("set holdoff_feed_cells {%s}\n" % " ".join(cells))
     length = sum(strip[4] - strip[3] for strip in strips)
-    print("feed_keepout: %d feed nets of %d partitions, %d strips, %.1f um of track kept free"
-          % (len(protected), len(feeds), len(strips), length / 1000.0))
+    print("feed_keepout: %d feed nets of %d partitions and %d other spaced nets, %d strips, %.1f um of track"
+          % (len(protected), len(feeds), len(spaced - protected), len(strips), length / 1000.0))
 
 
 if __name__ == "__main__":

@@ -23,23 +23,8 @@ foreach corner {slow fast} {
     [worst_slack -max -corner $corner] [worst_slack -min -corner $corner]]
 }
 
-# Keep the tracks beside the partition clock feeds free while the ECO routes
-# The partitions' clock arrival sets the mean arrival from which the interface budgets count, and a new wire
-# beside a feed would load it. The strips cover the tracks that the released layout leaves empty there.
+# Strips beside the partition clock feeds and the spaced clock nets, blocked while the ECO routes
 source $::env(HOLDOFF_KEEPOUT)
-set keepout {}
-foreach strip $holdoff_keepout {
-  lassign $strip layer_name axis line start end
-  set layer [[$db getTech] findLayer $layer_name]
-  set half [expr {[$layer getWidth] / 2}]
-  if {$axis eq "y"} {
-    lappend keepout [odb::dbObstruction_create $block $layer $start [expr {$line - $half}] $end [expr {$line + $half}]]
-  } else {
-    lappend keepout [odb::dbObstruction_create $block $layer [expr {$line - $half}] $start [expr {$line + $half}] $end]
-  }
-}
-puts "holdoff eco: [llength $keepout] strips beside the partition clock feeds kept free while routing"
-
 # Take the fillers out and open incremental global routing
 remove_fillers
 global_route -start_incremental
@@ -426,10 +411,10 @@ puts "holdoff eco: $retapped inputs moved to nearer buffered copies of their sig
 
 # Clock each new register from a new leaf beside the leaf of its nearest neighbour
 # The new leaf buffer copies that leaf's buffer and hangs on the same parent net, so the register lands at
-# about its neighbours' clock arrival, while every existing leaf keeps its load, slew and latency. The bits of
-# one register share a leaf, so that its own paths see no skew. The new buffer stands beside the one it copies,
-# so that the parent net, which clocks many registers, gains only a short branch, and the new leaf net carries
-# the way to the new flops.
+# about its neighbours' clock arrival, while every existing leaf keeps its load and slew. The bits of one
+# register share a leaf, so that its own paths see no skew. Each parent net takes one new leaf at most, so
+# that the load it gains, which delays every leaf on it, is one buffer's pin and a short branch: the new
+# buffer stands beside the one it copies, and the new leaf net carries the way to the new flops.
 proc leaf_sinks {net} {
   set sinks 0
   foreach iterm [$net getITerms] {
@@ -452,6 +437,7 @@ foreach name $holdoff_clock_neighbours {
   lappend neighbours [list [center $inst] [[$inst findITerm CLK] getNet]]
 }
 set leaves [dict create]
+set parent_leaves [dict create]
 set clock_buffers 0
 dict for {stem members} $groups {
   set sum_x 0.0
@@ -476,12 +462,21 @@ dict for {stem members} $groups {
     error "holdoff eco: no clock leaf near the bits of $stem"
   }
 
-  # Add the leaf buffer on the parent of the nearest leaf
+  # Add the leaf buffer on the parent of the nearest leaf, one for each parent
   set leaf_buffer [net_driver $nearest]
   if {$leaf_buffer eq ""} {
     error "holdoff eco: clock leaf [$nearest getName] has no driver"
   }
   set parent [[$leaf_buffer findITerm A] getNet]
+  if {[dict exists $parent_leaves [$parent getName]]} {
+    set clock_net [dict get $parent_leaves [$parent getName]]
+    foreach iterm $members {
+      $iterm connect $clock_net
+    }
+    dict incr leaves [$clock_net getName] [llength $members]
+    puts "holdoff eco: [llength $members] sinks of $stem join [$clock_net getName] on [$parent getName]"
+    continue
+  }
   set buffer_name "holdoff_clkbuf_$clock_buffers"
   set buffer [odb::dbInst_create $block [$leaf_buffer getMaster] $buffer_name]
   set clock_net [odb::dbNet_create $block "holdoff_clknet_$clock_buffers"]
@@ -497,8 +492,23 @@ dict for {stem members} $groups {
   dict incr added_types [[$leaf_buffer getMaster] getName]
   dict set places $buffer_name [center $leaf_buffer]
   dict set leaves [$clock_net getName] [llength $members]
+  dict set parent_leaves [$parent getName] $clock_net
   puts "holdoff eco: clock leaf [$clock_net getName] of [llength $members] sinks on [$parent getName], beside [$nearest getName]"
   incr clock_buffers
+}
+# A leaf that takes more counts than one gets the strongest buffer of its copy's flavour, for the slew of its sinks
+dict for {parent_name clock_net} $parent_leaves {
+  if {[dict get $leaves [$clock_net getName]] <= 8} continue
+  set buffer [net_driver $clock_net]
+  regsub {^BUFx[0-9]+f?_} [[$buffer getMaster] getName] {BUFx16f_} strong
+  set master [$db findMaster $strong]
+  if {$master eq "NULL"} {
+    error "holdoff eco: no master $strong"
+  }
+  dict incr added_types [[$buffer getMaster] getName] -1
+  $buffer swapMaster $master
+  dict incr added_types $strong
+  puts "holdoff eco: clock leaf [$clock_net getName] of [dict get $leaves [$clock_net getName]] sinks driven by $strong"
 }
 puts "holdoff eco: [llength $clock_pins] new flops on $clock_buffers new clock leaves, not stitched into scan"
 
@@ -828,6 +838,25 @@ proc route_changes {round} {
   set route_args [list -output_drc $drc_report -droute_end_iter 64 -verbose 1]
   set held [hold_nets $::env(HOLDOFF_FREE_REACH)]
 
+  # Block the strips beside held nets
+  # The partitions' clock arrival sets the mean arrival from which the interface budgets count, and a new wire
+  # beside a feed would load it. The router keeps no non-default spacing to a held net, so the first track
+  # beside each spaced clock net, which its rule kept free, is blocked as well.
+  set db [ord::get_db]
+  set keepout {}
+  foreach strip $::holdoff_keepout {
+    lassign $strip layer_name axis line start end net_name
+    if {![dict exists $held $net_name]} continue
+    set layer [[$db getTech] findLayer $layer_name]
+    set half [expr {[$layer getWidth] / 2}]
+    if {$axis eq "y"} {
+      lappend keepout [odb::dbObstruction_create $block $layer $start [expr {$line - $half}] $end [expr {$line + $half}]]
+    } else {
+      lappend keepout [odb::dbObstruction_create $block $layer [expr {$line - $half}] $start [expr {$line + $half}] $end]
+    }
+  }
+  puts "holdoff eco: round $round blocks [llength $keepout] strips beside held clock nets"
+
   # Route again once where a pin of an untouched net has no access point
   # The router can stop on such a pin (DRT-1231). The nets that the message names are released, their wires
   # taken off, and the route repeated.
@@ -861,17 +890,30 @@ proc route_changes {round} {
     detailed_route {*}$route_args
   }
   release_nets $held
+  foreach obstruction $keepout {
+    odb::dbObstruction_destroy $obstruction
+  }
+  # Count the violations, apart from those against the strips, which go with them
   set violations 0
+  set against_strips 0
   if {[file exists $drc_report]} {
     set handle [open $drc_report]
+    set kind ""
     foreach line [split [read $handle] "\n"] {
       if {[string match "*violation type*" $line]} {
-        incr violations
+        set kind violation
+      } elseif {$kind eq "violation" && [string match "*srcs:*" $line]} {
+        if {[string match "*obstruction*" $line]} {
+          incr against_strips
+        } else {
+          incr violations
+        }
+        set kind ""
       }
     }
     close $handle
   }
-  puts "holdoff eco: round $round router DRC violations $violations"
+  puts "holdoff eco: round $round router DRC violations $violations, and $against_strips against the strips"
   set touched [dict create]
   return [list $rerouted $violations]
 }
@@ -950,11 +992,7 @@ if {$broken > 0} {
   error "holdoff eco: the patch broke $broken scan links"
 }
 
-# Free the strips beside the partition clock feeds
-foreach obstruction $keepout {
-  odb::dbObstruction_destroy $obstruction
-}
-puts "holdoff eco: [llength $keepout] strips freed, [llength [$block getObstructions]] obstructions left"
+puts "holdoff eco: [llength [$block getObstructions]] obstructions left"
 
 # Fill, connect the supplies and write the stage
 filler_placement $::env(FILL_CELLS)
