@@ -737,10 +737,17 @@ The patch is derived by script from the synthesized netlists of 1.0 and of the p
 Register names match between the two, while gate and net names do not, so every register input and output port is compared, and those that differ, with the new registers, get their fan-in cone from the patched netlist, cut at register outputs, ports and macro pins.
 The comparison finds 18 changed endpoints (the eight ``cmd_ready`` flops, ``rdata[31:24]`` and ``apb_prdata[1:0]``) and 64 new flops, and proves the other 10,650 endpoints equal.
 Copied whole, the new cones add 443 cells (64 flops and 379 logic cells), while 30 cells of the old cones become unused.
-The stage also cuts a new cone wherever the routed top already carries a net of the same function, which brings the patch down to 344 cells (64 flops and 280 logic cells), with 27 cells of the old cones removed, and the eight clock buffers below.
+The stage also cuts a new cone wherever the routed top already carries a net of the same function, which brings the patch down to 344 cells (64 flops and 280 logic cells), with 27 cells of the old cones removed, and the three clock buffers below.
 The ECO stage (flow variant ``holdoff``, make target ``holdoff-eco``) places these cells on the routed 1.0 top with every other cell locked, removes the unused ones, routes the changed nets incrementally, fills, and streams the GDS with the unchanged partition GDS.
+While it routes, every net that the round does not route is held: it is marked special, which the router keeps as it is, and the stage checks afterwards that each held net kept its wire.
+Only nets with a wire on M1 to M4 within 1 um of a new cell stay free, so that the router can reach the new cells' pins, and clock nets are held even there.
+Without holding, the router rewired about 40 more old nets (460 against 417), neighbouring clock leaves among them, and in one run also the level-1 clock trunks and the leaves that feed ``u_channel_0`` and ``u_channel_1`` (``runs/holdoff_eco_2.rst``).
+The partitions' clock arrival sets the mean from which the interface budgets count, so the stage also keeps the empty tracks beside each partition clock feed (the single-sink nets from the tree's leaf through the feed buffers to the partition's clock pin) free of new wires while it routes, up to the fifth track, and keeps new cells 3 um from the feed buffers (``flow/eco/feed_keepout.py``).
+The router keeps no non-default spacing to a held net, so the first track beside every other clock net with a non-default rule is blocked as well while the stage routes.
 The 64 new flops are not stitched into a scan chain, because the chains of 1.0 stay as they are, so 64 non-scan flops stand beside the 5,621 scan flops of the top's chains (``make_signoff_2``), and the scan shift check runs through every chain of the patched top.
-Each 8-bit count gets a leaf buffer of its own, a copy of the leaf buffer of its nearest register-file neighbour on the same parent net, so that the new flops see about their neighbours' clock arrival while every existing leaf keeps its load and slew.
+The new flops hang on new leaf buffers, each a copy of the leaf buffer of a count's nearest register-file neighbour on the same parent net, so that the new flops see about their neighbours' clock arrival while every existing leaf keeps its load and slew.
+Each parent net takes one new leaf at most, because a new buffer's pin delays every leaf on its parent: with a leaf for each count, five buffers on one parent delayed 1,769 top registers by more than 0.5 ps.
+The counts share three leaves of 8, 40 and 16 sinks, the two larger driven by BUFx16f, and each new buffer stands beside the one it copies, so that the parent net gains a short branch.
 A first run that hung the counts on the existing leaves raised those leaves' slew from about 31 ps to 54 ps at SS and moved the flat timing of the ``cmd_*`` inputs by 1.4 ps (``runs/holdoff_eco_1.rst``).
 
 The Murphi message model carries the hold-off at its smallest size: its largest latency is two ticks, its pipeline has no offsets, and so the hold-off is two ticks.

@@ -292,5 +292,50 @@ Overflow is counted at global route and violations after detailed routing, and a
      - 0
      - 4,187
      - 31,084
+   * - ``holdoff_eco_2`` run 4, partition clock feeds kept clear, router free
+     - ECO on the routed 1.0 top, 0 DRC
+     - +10.2
+     - 0
+     - +6.6
+     - not measured
+     - 0
+     - 4,187
+     - 31,082
+   * - ``holdoff_eco_2`` run 5, untouched nets held while routing
+     - ECO on the routed 1.0 top, 0 DRC
+     - +15.3
+     - 0
+     - +6.7
+     - not measured
+     - 0
+     - 4,187
+     - 31,083
+   * - ``holdoff_eco_2`` run 6, new leaf buffers beside their copies
+     - ECO on the routed 1.0 top, 0 DRC
+     - +15.6
+     - 0
+     - +6.5
+     - not measured
+     - 0
+     - 4,187
+     - 31,083
+   * - ``holdoff_eco_2`` run 7, one new clock leaf per parent net
+     - ECO on the routed 1.0 top, 0 DRC
+     - +15.2
+     - 0
+     - +6.7
+     - not measured
+     - 0
+     - 4,186
+     - 31,077
+   * - ``holdoff_eco_2`` run 8, held clock nets keep their spacing; clean run ``make_signoff_4``, SIGNOFF PASS for ``rdp_top-eco`` and flat timing met
+     - ECO on the routed 1.0 top, 0 DRC
+     - +14.0
+     - 0
+     - +6.8
+     - not measured
+     - 0
+     - 4,186
+     - 31,077
 
-The records of these runs are ``rdp_top_cts_1.rst``, ``rdp_top_route_1.rst`` and ``rdp_top_route_2.rst``, ``channel_freeze_1.rst`` for the resize of both levels, ``channel_route_3.rst`` for the partition rebuilt in the closure, and ``rdp_top_ir_1.rst`` for the study of the top's drop, ``rdp_top_route_3.rst`` for the budgets, ``make_signoff_1.rst``, ``make_signoff_2.rst`` and ``make_signoff_3.rst`` for the three clean runs of ``make signoff``, ``release_1.rst`` for the release bars of both levels, and ``holdoff_eco_1.rst`` for the functional ECO of release 1.1. The sign-off figures of ``rdp_top_freeze_1`` are those of the sign-off run (``rdp_top_signoff.txt``).
+The records of these runs are ``rdp_top_cts_1.rst``, ``rdp_top_route_1.rst`` and ``rdp_top_route_2.rst``, ``channel_freeze_1.rst`` for the resize of both levels, ``channel_route_3.rst`` for the partition rebuilt in the closure, and ``rdp_top_ir_1.rst`` for the study of the top's drop, ``rdp_top_route_3.rst`` for the budgets, ``make_signoff_1.rst`` to ``make_signoff_4.rst`` for the four clean runs of ``make signoff``, ``release_1.rst`` and ``release_2.rst`` for the release bars, and ``holdoff_eco_1.rst`` and ``holdoff_eco_2.rst`` for the functional ECO of release 1.1. The sign-off figures of ``rdp_top_freeze_1`` are those of the sign-off run (``rdp_top_signoff.txt``).

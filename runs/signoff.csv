@@ -33,16 +33,16 @@ rdp_top,wire_length_um,332769
 rdp_top-eco,bench_cycles,5377
 rdp_top-eco,bench_latency_cycles,8
 rdp_top-eco,bench_read_gbps,307.2
-rdp_top-eco,cell_area_um2,4124.64
+rdp_top-eco,cell_area_um2,4124
 rdp_top-eco,core_area_um2,65395.7
 rdp_top-eco,die_area_um2,66618.8
 rdp_top-eco,excepted_endpoints,1112
 rdp_top-eco,exceptions,10
-rdp_top-eco,hold_slack_ns,0.007101
+rdp_top-eco,hold_slack_ns,0.006711
 rdp_top-eco,max_delays_ns,10.833
 rdp_top-eco,period_ns,0.833
-rdp_top-eco,power_mw,195.641
-rdp_top-eco,setup_slack_ns,0.023989
+rdp_top-eco,power_mw,195.621
+rdp_top-eco,setup_slack_ns,0.027619
 rdp_top-eco,synth_cells,16272
 rdp_top-eco,timed_endpoints,32682
-rdp_top-eco,wire_length_um,336786
+rdp_top-eco,wire_length_um,336711
