@@ -22,4 +22,10 @@ The partition's run took 22 minutes and the top's 36 (excerpts ``release_rdp_cha
 
 It took 37 minutes, compared its figures with the record that ``make_signoff_4`` wrote, and caught every mutant of both draws (excerpt ``release_rdp_top_eco.txt``).
 
-Not run to its end: the release bars of ``rdp_channel`` and ``rdp_top`` on the databases of ``make_signoff_4`` itself. The partition's was started after the run above and stopped unfinished at the end of the session, and the top's was not started; the runs on ``2866931`` stand for them.
+``rdp_channel`` then ran once more in the same clone, on the databases of ``make_signoff_4`` (19 minutes, record compared, excerpt ``release_rdp_channel_3.txt``):
+
+.. code-block:: text
+
+   SIGNOFF PASS rdp_channel: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Not run: the release bar of ``rdp_top`` on the databases of ``make_signoff_4`` itself, since another whole sign-off run of about 40 minutes would not have ended within this session; the run on ``2866931`` stands for it.
