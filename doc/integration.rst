@@ -51,6 +51,7 @@ You need the ``rdp_top`` files to place the block, and the ``rdp_channel`` files
 
 Sign-off extracts once, so the three SPEF files of a level are identical.
 The delays in a Liberty view are written without the block's 5% derate, while its setup and hold checks include it, so apply your own derate to the arcs as you would for any cell.
+The capacitance of each output pin is the block's own wire from its last driver to the pin, and the load axis of each output arc starts there, so your tool must add it to the load of the net, as OpenROAD does.
 The top netlist instantiates ``rdp_channel``.
 For a flat analysis, read the top's SPEF first and then the partition's under each of the four instances, because a read of the top's file rebuilds every net that crosses into a partition from the top's half alone.
 

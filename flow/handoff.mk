@@ -41,9 +41,9 @@ HANDOFF_FILES := $(foreach level,$(HANDOFF_LEVELS),\
   $(foreach mode,$(HANDOFF_MODES),$(level)_$(mode).sdc))
 
 # Boundary arcs of the top compared with its own timing
-# Setup and hold of the view came within 0.2 ps of the top's timing at every corner, and clock-to-output within
-# 2.4 ps (SS, cmd_ready[0]), where the view's delays, written without derates, come out about 0.5% under the
-# derated path. The fast view read against the slow timing is off by up to 210 ps.
+# Setup and hold of the view came within 0.42 ps of the top's timing at every corner, and clock-to-output within
+# 0.72 ps (SS, phy_valid[0]), where the view is read between its 20 and 40 ps rows of clock slew. The fast view
+# read against the slow timing is off by up to 233 ps.
 HANDOFF_CHECK_INPUTS := tsv_lane[0] cmd_sid[0] apb_pwdata[0]
 HANDOFF_CHECK_OUTPUTS := phy_valid[0] cmd_ready[0] irq_error
 HANDOFF_TOLERANCE := 3

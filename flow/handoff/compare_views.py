@@ -45,12 +45,25 @@ class Liberty:
                 re.findall(r"variable_\d\s*:\s*(\w+)", body),
                 [numbers(index)[0] for index in re.findall(r"index_\d\((\"[^)]*\")\)", body)])
 
-    # Timing groups of one pin as (related pin, type, early, {table kind: (template, values)})
-    def arcs(self, pin):
+    def pin(self, pin):
         match = re.search(r'pin\("%s"\)\s*\{' % re.escape(pin), self.text)
         if not match:
             fail(f"{pin} is not in the view")
-        body = group_text(self.text, match.start())
+        return group_text(self.text, match.start())
+
+    # Capacitance of an output pin, which a reading tool adds to the load of the net it drives
+    # The model writer stores the port's own wire as that capacitance and starts the load axis of each arc at it.
+    def capacitance(self, pin, rise):
+        head = self.pin(pin).split("timing()")[0]
+        for name in ("rise_capacitance" if rise else "fall_capacitance", "capacitance"):
+            match = re.search(r"^\s*%s\s*:\s*([-+\d.eE]+)\s*;" % name, head, re.M)
+            if match:
+                return float(match.group(1))
+        return 0.0
+
+    # Timing groups of one pin as (related pin, type, early, {table kind: (template, values)})
+    def arcs(self, pin):
+        body = self.pin(pin)
         found = []
         for timing in re.finditer(r"timing\(\)\s*\{", body):
             block = group_text(body, timing.start())
@@ -222,8 +235,11 @@ def main():
         if not figures:
             fail(f"{args.label} {port}: no path in the report")
         for (kind, edge, clock), (timing, slews) in sorted(figures.items()):
-            view = view_value(liberty, port, kind, edge, clock, slews, loads.get(port, 0.0))
-            shown = f"view {view:.2f} ps"
+            load = loads.get(port, 0.0)
+            if port in args.outputs:
+                load += liberty.capacitance(port, edge == "^")
+            view = view_value(liberty, port, kind, edge, clock, slews, load)
+            shown = f"view {view:.2f} ps" + (f" at {load:.2f} fF" if port in args.outputs else "")
             if kind in derates:
                 view *= derates[kind]
                 shown += f" x {derates[kind]:g} = {view:.2f} ps"
