@@ -107,9 +107,9 @@ define report_stage
 endef
 
 # Views of one level at one corner, in a session of its own
-# Call as $(call write_views,NAME,CORNER,DIR); the views' SDC must already lie in the results folder.
+# Call as $(call write_views,NAME,CORNER,DIR,VARIANT); the views' SDC must already lie in the variant's results folder.
 define write_views
-	$(ORFS_MAKE) DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk CORNERS=$(2) VIEWS_DIR=$(CURDIR)/$(3) \
+	$(ORFS_MAKE) DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk FLOW_VARIANT=$(4) CORNERS=$(2) VIEWS_DIR=$(CURDIR)/$(3) \
 	  RUN_SCRIPT=$(CURDIR)/flow/scripts/channel_views.tcl RUN_LOG_NAME_STEM=views_$(2) run
 endef
 
