@@ -7,7 +7,7 @@ include tools/tools.mk
 
 .PHONY: all synth-channel place-channel synth-top model test ci \
   ci-channel early-channel early-top check-floorplan clean-channel \
-  cts-channel grt-channel route-channel views-channel equiv-channel scan-channel signoff-channel
+  cts-channel grt-channel route-channel eco-channel views-channel equiv-channel scan-channel signoff-channel
 
 all: place-channel
 
@@ -49,7 +49,8 @@ check-floorplan: build/rdp_channel/placed.def
 
 # Partition past placement
 # Each target picks up at the first stage whose inputs changed; clean_cts or clean_route under ORFS forces a stage again.
-CHANNEL_RESULTS := build/rdp_channel/results/asap7/rdp_channel/base
+CHANNEL_BASE := build/rdp_channel/results/asap7/rdp_channel/base
+CHANNEL_RESULTS := build/rdp_channel/results/asap7/rdp_channel/eco
 
 cts-channel: build/rdp_channel/placed.def
 	$(call layout_stages,rdp_channel,cts)
@@ -62,15 +63,41 @@ grt-channel: cts-channel
 route-channel: grt-channel
 	$(call layout_stages,rdp_channel,finish)
 	$(call report_stage,rdp_channel,6_final)
+	$(MAKE) --no-print-directory eco-channel
+
+# Scan-input ECO on the routed partition, as the flow variant eco
+# The routed database before fill is copied, and the port buffers of the scan inputs are judged on the base run's
+# extraction, func setup at SS in one session and shift hold at FF in the next. The variant is then routed again
+# where it changed, filled, reported and streamed as usual.
+eco-channel:
+	rm -rf $(CHANNEL_RESULTS) build/rdp_channel/logs/asap7/rdp_channel/eco build/rdp_channel/reports/asap7/rdp_channel/eco
+	mkdir -p $(CHANNEL_RESULTS)
+	cp -p $(CHANNEL_BASE)/[1-4]_* $(CHANNEL_BASE)/5_1_* $(CHANNEL_BASE)/5_2_route.odb $(CHANNEL_BASE)/route.guide $(CHANNEL_RESULTS)/
+	for step in setup hold; do \
+	  $(ORFS_MAKE) DESIGN_CONFIG=$(CURDIR)/flow/rdp_channel/config.mk FLOW_VARIANT=eco ECO_STEP=$$step \
+	    ECO_SPEF=$(CURDIR)/$(CHANNEL_BASE)/6_final.spef RUN_SCRIPT=$(CURDIR)/flow/scripts/channel_eco.tcl \
+	    RUN_LOG_NAME_STEM=5_2_eco_$$step run || exit 1; \
+	done
+	grep -h "^eco:" build/rdp_channel/logs/asap7/rdp_channel/eco/5_2_eco_*.log
+	touch $(CHANNEL_RESULTS)/5_2_route.odb
+	$(ORFS_MAKE) DESIGN_CONFIG=$(CURDIR)/flow/rdp_channel/config.mk FLOW_VARIANT=eco \
+	  -o $(CURDIR)/$(CHANNEL_RESULTS)/1_2_yosys.v -o $(CURDIR)/$(CHANNEL_RESULTS)/1_2_yosys.sdc \
+	  -o $(CURDIR)/$(CHANNEL_RESULTS)/5_2_route.odb finish
 
 # Abstract and timing views for the top, one corner a session
 # The views' SDC drops set_driving_cell, whose delay would otherwise count into every arc of the views.
+# The top is built against the views of the base layout and signed off against those of the ECO variant. The ECO
+# only slows a few scan-input port buffers, and a rebuilt top would take a new synthesis and placement from it.
 CHANNEL_VIEWS := build/rdp_channel/views
-views-channel: $(CHANNEL_RESULTS)/6_final.odb flow/scripts/channel_views.tcl $(CHANNEL_SDC)
-	mkdir -p $(CHANNEL_VIEWS)
-	grep -v "^set_driving_cell" $(CHANNEL_SDC) > $(CHANNEL_RESULTS)/rdp_channel_views.sdc
+CHANNEL_BASE_VIEWS := build/rdp_channel/views_base
+views-channel: $(CHANNEL_RESULTS)/6_final.odb $(CHANNEL_BASE)/6_final.odb flow/scripts/channel_views.tcl $(CHANNEL_SDC)
+	mkdir -p $(CHANNEL_VIEWS) $(CHANNEL_BASE_VIEWS)
+	for variant in base eco; do \
+	  grep -v "^set_driving_cell" $(CHANNEL_SDC) > build/rdp_channel/results/asap7/rdp_channel/$$variant/rdp_channel_views.sdc; \
+	done
 	for corner in slow fast typical; do \
-	  $(call write_views,rdp_channel,$$corner,$(CHANNEL_VIEWS)) || exit 1; \
+	  $(call write_views,rdp_channel,$$corner,$(CHANNEL_VIEWS),eco) || exit 1; \
+	  $(call write_views,rdp_channel,$$corner,$(CHANNEL_BASE_VIEWS),base) || exit 1; \
 	done
 
 # Macro Liberty for power and IR, without the placeholder internal power

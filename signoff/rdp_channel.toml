@@ -3,8 +3,8 @@ design = "designs/rdp_channel.json"
 
 [files]
 synth = "build/synth/rdp_channel/synth.v"
-def = "build/rdp_channel/results/asap7/rdp_channel/base/6_final.def"
-gds = "build/rdp_channel/results/asap7/rdp_channel/base/6_final.gds"
+def = "build/rdp_channel/results/asap7/rdp_channel/eco/6_final.def"
+gds = "build/rdp_channel/results/asap7/rdp_channel/eco/6_final.gds"
 
 # The kit's view carries a placeholder internal power on every clock edge, which [power] macro_mw replaces.
 [[macro]]

@@ -22,7 +22,7 @@ lib = { slow = "build/lib/power/fakeregfile_64x64.lib", typical = "build/lib/pow
 [[macro]]
 name = "rdp_channel"
 lef = "build/rdp_channel/views/rdp_channel.lef"
-gds = "build/rdp_channel/results/asap7/rdp_channel/base/6_final.gds"
+gds = "build/rdp_channel/results/asap7/rdp_channel/eco/6_final.gds"
 lib = { slow = "build/rdp_channel/views/rdp_channel_slow.lib", typical = "build/rdp_channel/views/rdp_channel_typical.lib", fast = "build/rdp_channel/views/rdp_channel_fast.lib" }
 
 # Registers are 32 bits at word-aligned addresses (interface, section "Registers"), so the byte offset is never decoded.

@@ -14,8 +14,8 @@ export SDC_FILE = $(PROJECT_DIR)/flow/constraints/rdp_top.sdc
 export CORNER = WC
 
 # Partition views and layout
-export PARTITION_VIEWS ?= $(PROJECT_DIR)/build/rdp_channel/views
-PARTITION_GDS ?= $(PROJECT_DIR)/build/rdp_channel/results/asap7/rdp_channel/base/6_final.gds
+export PARTITION_VIEWS ?= $(PROJECT_DIR)/build/rdp_channel/views_base
+PARTITION_GDS ?= $(PROJECT_DIR)/build/rdp_channel/results/asap7/rdp_channel/eco/6_final.gds
 
 # Libraries and corners
 export ASAP7_USE_VT = RVT LVT SLVT

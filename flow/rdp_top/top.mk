@@ -3,7 +3,7 @@
 .PHONY: synth-top-netlist place-top report-top bumps-top picture-top clean-top \
   cts-top grt-top route-top stage-report-top clock-top eco-top signoff-top
 
-PARTITION_VIEWS ?= $(CURDIR)/build/rdp_channel/views
+PARTITION_VIEWS ?= $(CURDIR)/build/rdp_channel/views_base
 PARTITION_VIEW_FILES := $(PARTITION_VIEWS)/rdp_channel.lef \
   $(PARTITION_VIEWS)/rdp_channel_slow.lib $(PARTITION_VIEWS)/rdp_channel_fast.lib
 
