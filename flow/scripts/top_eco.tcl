@@ -33,10 +33,13 @@ repair_timing -hold -hold_margin 3
 # Trim the hold buffers of the issue inputs
 # The tree step buffers these inputs for hold on placement estimates, and routing then adds delay of its
 # own, so the inputs end with more hold slack at FF than the margin asks. Every 1 ps of hold at FF costs
-# about 2.5 ps of setup at SS, which flat timing needs, because its port reference is later than the
-# top's own. Hold buffers next to the port are removed, or the last one made smaller, while the input's worst
-# hold slack at FF stays above 18 ps. This session times one extraction at both corners and judges a removal
-# before its nets are routed again, and with a floor of 8 ps sign-off read 10 ps less on cmd_sid[12] (-1.8 ps).
+# about 2.5 ps of setup at SS. Hold buffers next to the port are removed, or the last one made smaller, while
+# the input's worst hold slack at FF stays above the floor below. This session times one extraction at both
+# corners and judges a removal before its nets are routed again, and with a floor of 8 ps sign-off read 10 ps
+# less on cmd_sid[12] (-1.8 ps).
+# Flat timing reads the issue and fuse captures 16 to 20 ps less hold than this timing does, because its port
+# reference, a partition register, is derated early through the partition's tree. A floor of 26 ps here leaves
+# flat timing the +5 ps margin.
 proc min_arrival {pin} {
   set arrival 1e9
   foreach edge {rise fall} {
@@ -69,7 +72,7 @@ proc single_load {net} {
   return [[lindex $loads 0] getInst]
 }
 
-set hold_floor 18.0
+set hold_floor 26.0
 set small_buffer [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
 set removed 0
 set resized 0
@@ -114,6 +117,52 @@ foreach port [get_ports {cmd_valid* cmd_sid*}] {
   }
 }
 puts "eco: $removed hold buffers removed and $resized made smaller on the issue inputs"
+
+# Delay the issue and fuse captures under the floor
+# Each capture flop below the floor gets a buffer in front of its D pin, at most two, and a buffer that
+# leaves it less than 20 ps of setup at SS is taken out again, since flat timing reads up to 7 ps less setup there.
+proc capture_hold_slack {pin} {
+  set paths [find_timing_paths -to $pin -path_delay min -corner fast -group_path_count 1]
+  return [get_property [lindex $paths 0] slack]
+}
+
+proc capture_setup_slack {pin} {
+  set paths [find_timing_paths -to $pin -path_delay max -corner slow -group_path_count 1]
+  return [get_property [lindex $paths 0] slack]
+}
+
+set captures [dict create]
+foreach port [get_ports {cmd_valid* cmd_sid* fuse_*}] {
+  foreach path [find_timing_paths -from $port -path_delay min -corner fast -group_path_count 1000 -endpoint_path_count 1] {
+    if {[get_property $path slack] < $hold_floor} {
+      dict set captures [get_full_name [get_property $path endpoint]] 1
+    }
+  }
+}
+
+set inserted 0
+foreach pin_name [lsort [dict keys $captures]] {
+  for {set round 0} {$round < 2} {incr round} {
+    set before_hold [capture_hold_slack [get_pins $pin_name]]
+    if {$before_hold >= $hold_floor} break
+    set buffer [insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins [get_pins $pin_name] \
+                  -buffer_name eco_hold -net_name eco_hold]
+    if {[catch {$buffer getName} buffer_name]} {
+      set buffer_name [get_full_name $buffer]
+    }
+    set hold [capture_hold_slack [get_pins $pin_name]]
+    set setup [capture_setup_slack [get_pins $pin_name]]
+    if {$setup < 20.0} {
+      remove_buffers $buffer_name
+      lappend trimmed_nets [get_full_name [get_nets -of_objects [get_pins $pin_name]]]
+      puts [format "eco: %s kept at hold %.1f ps, a buffer would leave setup %.1f ps" $pin_name $before_hold $setup]
+      break
+    }
+    incr inserted
+    puts [format "eco: %s hold %.1f -> %.1f ps, setup %.1f ps" $pin_name $before_hold $hold $setup]
+  }
+}
+puts "eco: $inserted hold buffers put in front of [dict size $captures] issue and fuse captures"
 
 detailed_placement
 check_placement -verbose
