@@ -92,3 +92,29 @@ check-mutants-bad: $(SCAN_DIR_CHECK)/cells.v
 	  echo "check-mutants-bad: FAIL, $$survived of $(words $(MUTANTS)) mutants survive and $$unjudged were not judged"; exit 1; \
 	fi; \
 	echo "check-mutants-bad: PASS, all $(words $(MUTANTS)) mutants detected"
+
+# Proofs that mutants 25 and 109 change no output of their miters
+.PHONY: check-mutants-equiv check-mutants-equiv-bad
+
+EQUIV_MUTANTS := 25 109
+EQUIV_DIR := $(MUTANT_DIR)/equiv
+EQUIV_TIMEOUT ?= 300
+
+# Run each proof and print its verdict
+# Only a proof passes, so a counterexample, a time-out or an undecided induction fails the mutant.
+check-mutants-equiv: EQUIV_OPTIONS :=
+check-mutants-equiv-bad: EQUIV_OPTIONS := --broken
+
+check-mutants-equiv check-mutants-equiv-bad:
+	@mkdir -p $(EQUIV_DIR); proved=0; failed=0; \
+	for mutant in $(EQUIV_MUTANTS); do \
+	  folder=$(EQUIV_DIR)/$${mutant}$(if $(EQUIV_OPTIONS),_broken); \
+	  echo "$@: proving mutant $$mutant in $$folder"; \
+	  if python3 tests/mutants/prove_mutant.py $$mutant $$folder --timeout $(EQUIV_TIMEOUT) $(EQUIV_OPTIONS); then \
+	    proved=$$((proved + 1)); \
+	  else \
+	    failed=$$((failed + 1)); \
+	  fi; \
+	done; \
+	echo "$@: $$proved passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
