@@ -197,13 +197,13 @@ Checks named in lower case (``gatesim``, ``power``, ``ir``, ``electrical``, ``pl
      - medium
      - Registers that capture from partition pins or drive them are not gated (the record capture and the repair-map stations stay on the free clock), and the top's gated registers take their enables from top registers.
      - flat timing at func SS and FF, sign-off ``slack`` of the top
-     - sign-off ``slack`` passed at the top; flat timing meets every interface's setup, and the ``cmd_*`` and fuse inputs keep +1.3 ps and +1.4 ps of hold at FF, under the +5 ps margin, open
+     - passed (sign-off ``slack`` of the top and flat timing in ``make_signoff_8``, every interface with at least +15.9 ps of setup at SS and +5.7 ps of hold at FF, after the top ECO's hold floor on the issue and fuse captures)
    * - G3
      - A gated register clocked one gate delay after its neighbours loses setup on the paths out of it and hold on the paths into it.
      - medium
      - The tree builder balances the gated branches: on the first gated layout the gated registers of a partition arrive at 293.7 ps and the others at 294.0 ps at SS. The gated registers take their data straight from registers, so hold repair needs more buffers, which the partition's repair is allowed.
      - sign-off ``slack`` of each level, power of the hold buffers in the breakdown
-     - passed (``slack`` of both levels in ``make_signoff_6``; partition hold in ``shift`` +4.4 ps, under the +5 ps margin)
+     - passed (``slack`` of both levels in ``make_signoff_8``; partition hold in ``shift`` +5.5 ps after the scan-input ECO)
    * - G4
      - The plan gave only the gross register power of the gated groups. A gate loads the tree with 2.19 fF, four flop clock pins, and the hold buffers that the gated data paths need are not counted, so the 15% goal is not shown to be reachable.
      - medium

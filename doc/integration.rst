@@ -12,8 +12,9 @@ Release 1.2
 Release 1.2 has the function and registers of release 1.1 and spends less power on the same workload.
 It is built from RTL at both levels, with the release 1.1 hold-off in the RTL.
 
-- Registers that load rarely are clocked through integrated clock gates: 528 gates in each partition and 92 in the top, each enabled by exactly its registers' old load condition. Power on the workload falls from 44.0 mW to 40.0 mW per partition and from 195.6 mW to 175.5 mW for the whole block in the clean run ``make_signoff_6`` (estimates on the abstract SRAM models).
+- Registers that load rarely are clocked through integrated clock gates: 528 gates in each partition and 92 in the top, each enabled by exactly its registers' old load condition. Power on the workload falls from 44.0 mW to 40.0 mW per partition and from 195.6 mW to 175.5 mW for the whole block in the clean runs ``make_signoff_6`` and ``make_signoff_8`` (estimates on the abstract SRAM models).
 - Every gate's test enable is ``scan_en``, so every gated flop shifts in scan, and in capture the gates follow their functional enables. The 64 flops of the hold-off counts, which release 1.1 left off the chains, are on the top's chains now. Scan ports, chain count and chain clocks are unchanged, and the chain lengths are those that ``make check-scan`` traces.
+- Both levels end in a scripted ECO on the routed layout. The partition's scan inputs under 8 ps of hold in ``shift`` have a delay cell as port buffer, and the top's issue and fuse capture flops keep 26 ps of hold at FF in the top's own timing, so that flat timing keeps +5 ps of hold at FF on every interface. The top is placed and routed against the views of the partition's layout before its ECO, and signed off against the views after it, which differ only in the arcs of three scan inputs.
 - The outline, pins, pin order, power grid, bumps and port budgets are those of release 1.1. Both levels' netlists, parasitics, GDS and timing views are new, and the partition's views carry its gated clock tree.
 - The registers behind the top's seven gates whose enables come from the APB handshake also keep their load condition, so a four-state simulation of the RTL or the netlists behaves as with release 1.1 in the first cycles after a core reset, while the APB reset is still on its way.
 - ``ID`` still reads 0x5244_5002, and firmware sees no change.

@@ -531,10 +531,11 @@ With the capture flops 15 ps after the output stage, the top missed its own hold
 With the partitions delayed to the mean of all the top's registers and the capture flops 5 ps before the output stage, flat setup missed by 23.1 ps while flat hold kept 10.1 ps, and the top kept only +0.4 ps of setup.
 With the aim of release 1.1, 25 ps before the output stage, flat setup missed by 39.8 ps with 90.8 ps of flat hold, and the ungated top missed it by 23.8 ps.
 The aim of release 1.1 then put the gated top's capture flops 42.9 ps before the mean of its port registers at SS, over sign-off's 41.65 ps port-skew window, so release 1.2 aims them 15 ps before the output-stage mean, inside the window and with the top's own hold on the ``cmd_*`` inputs kept.
-The tree step buffers these inputs for hold on placement estimates, and routing adds delay of its own, so the top's ECO removes hold buffers next to the ports, or makes the last one smaller, while each input keeps 18 ps of hold at FF in its own timing, which read 10 ps more than sign-off with a floor of 8 ps.
-In ``make_signoff_6`` flat timing then met the ``cmd_*`` setup with +19.4 ps and kept +1.3 ps of hold at FF, and the fuse inputs +1.4 ps, under the +5 ps margin.
-At FF the flat reference, a partition's TSV capture flop, is derated early through the top's trunk and the partition's tree and the capture flop late through the top's tree, and OpenSTA gives no reconvergence credit against a reference pin, so about 30 ps of the window goes to the derates.
-A capture stage that does not depend on where the partitions' registers sit, such as capture flops on a tap derived from the partitions' own clock pins, is the next step.
+The tree step buffers these inputs for hold on placement estimates, and routing adds delay of its own, so the top's ECO removes hold buffers next to the ports, or makes the last one smaller, while each input keeps a floor of hold at FF in the top's own timing.
+At FF the flat reference, a partition's TSV capture flop, is derated early through the top's trunk and the partition's tree and the capture flop late through the top's tree, and OpenSTA gives no reconvergence credit against a reference pin, so flat timing reads each issue and fuse capture 16 to 20 ps less hold than the top's own timing does (``runs/margins_1_2.rst``).
+The floor is therefore 26 ps: the +5 ps margin, 20 ps for the largest difference and 1 ps for the extraction of the rerouted nets.
+A capture flop still under it gets a buffer in front of its D pin, at most two, unless that leaves it under 20 ps of setup at SS in the top's timing, which flat timing reads up to 7 ps lower.
+The floor acts per capture flop because the flops with the least flat hold (channels 0, 2 and 3, from +1.3 ps) had 40 to 60 ps of flat setup, while those with the least flat setup (channel 1, +19.4 ps) had 10 ps of flat hold, so a floor on the inputs alone traded one against the other in top runs 9 to 11.
 The eight capture flops of each channel port hang on a buffer of their own, placed at their middle and fed from the tree node within 60 um that, with the best of nine buffer sizes, brings them closest to that aim, as timed after the tree is built.
 The nodes' arrivals lie up to 20 ps apart, so the node and the size are chosen together, and nodes behind a clock gate are never taps.
 The clock arrival at every interface's registers, and the reference of each run, are in "Clock arrivals" below.
@@ -855,6 +856,11 @@ Hold repair therefore needs more cells, and two changes keep their number and po
 * The kit's delay cells (``HB1xp67`` to ``HB4xp67``), which the platform bars with every other xp cell, are freed for the partition's hold repair, because one of them does the work of two or three buffers that switch with the data.
 * Hold repair may add buffers up to 30% of the cells, where the flow's default share stopped it with hold still failing. The hold margin stays 20 ps, since sign-off needs +5 ps at each level and a margin of 12 ps left +1.5 ps at sign-off in shift mode.
 
+In ``shift`` each scan input reaches its first flop through a port buffer, a delay buffer and a hold cell, against a reference register behind a clock gate, and any step that hold repair can take there costs over 25 ps of func setup.
+An ECO on the routed partition therefore replaces the port buffer (``BUFx2``) of each scan input under 8 ps of shift hold at FF by the delay cell ``HB1xp67``, which adds about 1.1 ps of hold for about 3.6 ps of setup at SS, where the input keeps at least 20 ps of func setup.
+The cell is narrower than the buffer, so it stays in place and only its two nets are routed again.
+The top is synthesized, placed and routed against the partition's views before this ECO and signed off against those after it, because the three changed scan arcs gave synthesis a different top netlist, whose layout lost the issue inputs' setup.
+
 Shift mode gives every input a minimum delay of 0, and each bit of a SID latency reaches its ``expected_time`` flop through one adder stage, so it missed hold there by up to 9 ps, while a hold buffer at the flop would slow the carry chain that sets up at 833 ps.
 Bit k of each byte of ``cfg_sid_latency`` takes part in k carry stages fewer than bit 0, so bit 1 gets one buffer beside its input buffer and bits 2 to 7 get two, which add less than the carry stages that bit 0's path runs through, and the cells are kept from later repair.
 
@@ -910,7 +916,8 @@ The clean run ``make_signoff_6`` (``runs/make_signoff_6.rst``) measured release 
 Sign-off ``power`` gives 40.0 mW for a partition (goal 41.0 mW) and 175.5 mW for the whole block (goal 181.0 mW).
 The gated slot arrays fell from 3.27 mW to about 0.5 mW, their gates' enables being high in 0.35% to 3.7% of the time, and the error-log words from 2.28 mW to 0.04 mW.
 The partition's clock network grew by 0.43 mW, because the tree is about 45 ps longer where it balances the gates, while the top's fell by 0.50 mW with the error log's words off the free clock.
-The top's registers spend 0.29 mW more than in ``make_signoff_5``, where 105 of them had no hold multiplexer (see the gating rules above), and its hold buffers 0.26 mW more, because the ECO now keeps 18 ps of hold on the issue inputs.
+The top's registers spend 0.29 mW more than in ``make_signoff_5``, where 105 of them had no hold multiplexer (see the gating rules above), and its hold buffers 0.26 mW more, because the ECO kept 18 ps of hold on the issue inputs.
+The ECOs of ``make_signoff_8``, with the floor of 26 ps and 25 more buffers on the issue and fuse captures, left sign-off ``power`` at the same 40.0 mW and 175.5 mW, and the breakdown above was not measured again.
 
 Lane-map load
 -------------
