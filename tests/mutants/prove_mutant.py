@@ -54,9 +54,11 @@ def main():
     parser.add_argument("--broken", action="store_true")
     parser.add_argument("--timeout", type=int, default=600)
     parser.add_argument("--engine", default="smtbmc yices")
+    parser.add_argument("--depth", type=int, help="induction depth, in place of the proof's own")
     args = parser.parse_args()
     label = f"prove mutant {args.mutant}" + (" broken" if args.broken else "")
     miter, sources, models, depth = PROOFS[args.mutant]
+    depth = args.depth or depth
     folder = args.folder.resolve()
 
     # Copy the RTL with the change
