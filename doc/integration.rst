@@ -12,7 +12,7 @@ Release 1.2
 Release 1.2 has the function and registers of release 1.1 and spends less power on the same workload.
 It is built from RTL at both levels, with the release 1.1 hold-off in the RTL.
 
-- Registers that load rarely are clocked through integrated clock gates: 528 gates in each partition and 92 in the top, each enabled by exactly its registers' old load condition. Power on the workload falls from 44.0 mW to 40.0 mW per partition and from 195.6 mW to 175.5 mW for the whole block in the clean runs ``make_signoff_6`` and ``make_signoff_8`` (estimates on the abstract SRAM models).
+- Registers that load rarely are clocked through integrated clock gates: 528 gates in each partition and 92 in the top, each enabled by exactly its registers' old load condition. The measured power of both releases on the workload is given in "Sajama-RDP", section "Release 1.2" (estimates on the abstract SRAM models).
 - Every gate's test enable is ``scan_en``, so every gated flop shifts in scan, and in capture the gates follow their functional enables. The 64 flops of the hold-off counts, which release 1.1 left off the chains, are on the top's chains now. Scan ports, chain count and chain clocks are unchanged, and the chain lengths are those that ``make check-scan`` traces.
 - Both levels end in a scripted ECO on the routed layout. The partition's scan inputs under 8 ps of hold in ``shift`` have a delay cell as port buffer, and the top's issue and fuse capture flops keep 26 ps of hold at FF in the top's own timing, so that flat timing keeps +5 ps of hold at FF on every interface. The top is placed and routed against the views of the partition's layout before its ECO, and signed off against the views after it, which differ only in the arcs of three scan inputs.
 - The outline, pins, pin order, power grid, bumps and port budgets are those of release 1.1. Both levels' netlists, parasitics, GDS and timing views are new, and the partition's views carry its gated clock tree.
@@ -148,43 +148,11 @@ The two clocks are asynchronous.
 Paths between them are bounded to one core period without clock latency and have no hold check, because the handshakes hold their data and synchronize the request.
 
 ``core_clk`` enters at the south edge and a trunk along the band feeds the clock pin of each partition and the leaves of the band.
-The output-stage flops take early taps of the trunk, and the issue capture flops of each channel port hang on an input tap of their own, aimed 25 ps before the output-stage flops.
+The output-stage flops take early taps of the trunk, and the issue capture flops of each channel port hang on an input tap of their own, aimed 15 ps before the output-stage flops.
 Each partition's clock pin is delayed until its registers come within 15 ps of the top's leaves.
-The arrival therefore differs from one interface to the next, and the table below gives it per corner.
-
-Clock arrivals
-~~~~~~~~~~~~~~
-
-The figures are mean ``core_clk`` arrivals at the registers of each interface, from the flat timing run on sign-off's parasitics.
-The flat reference is the mean arrival over the whole block, partitions included, and the flat run counts every top budget from it.
-Sign-off of the top alone takes the mean over the top's own registers, which sits earlier among the output-stage flops.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Registers
-     - SS mean (ps)
-     - FF mean (ps)
-   * - TSV capture flops in the partitions
-     - 415.0
-     - 238.8
-   * - Issue capture flops (input tap)
-     - 376.6
-     - 235.3
-   * - Output-stage flops
-     - 384.1
-     - 239.0
-   * - Fuse flops
-     - 382.6
-     - 239.3
-   * - Partition port registers
-     - 419.2
-     - 242.2
-   * - Flat reference
-     - 414.0
-     - 241.8
-
-Figures of the clean run ``make_signoff_2`` (``runs/flat_timing.txt``), each register taken midway between its early and late arrival.
+The arrival therefore differs from one interface to the next.
+The flat timing run counts every top budget from the mean arrival over the whole block, partitions included, while sign-off of the top alone takes the mean over the top's own registers, which sits earlier among the output-stage flops.
+The handed-off SDC files (``LEVEL_func.sdc`` and ``LEVEL_shift.sdc``) carry the reference register of each level in the current layout (section "Port budgets"), and "Sajama-RDP" reports its measured margins.
 
 Port budgets
 ------------
@@ -234,7 +202,7 @@ Each rail has 40 bumps of 16 um in four rows, on a square pitch of 40 um.
 The VSS bumps are staggered from the VDD bumps by 20 um in both directions, so a VDD pad and its nearest VSS pad stand 28 um apart.
 The bump map ``flow/rdp_top/bumps.toml`` is generated from the floorplan's grid by ``flow/scripts/top_bumps.tcl`` (``make bumps-top``) and is not part of ``build/handoff``, so take it from the same commit as the views.
 It lists the feed points of each pad, every 3 um along each M9 strap of its rail under the pad, rather than the pad outlines, and the pad centres follow from the grid in that script.
-With the block's 195.5 mW of ``make_signoff_2``, about 0.28 A per rail, each bump carries about 7 mA.
+Each bump carries a fortieth of its rail's current, about 36 uA for each mW of the block's power at 0.7 V, and the measured power is given in "Sajama-RDP".
 
 IR drop
 ~~~~~~~
@@ -244,36 +212,8 @@ A cell in a partition sees the top's drop at the partition's M5 pins plus the pa
 Sign-off feeds a partition over its whole M5 pins, and feeds the top at the bump feed points with each partition's load drawn at the middle of each of its supply pins.
 It takes 0.401 ohm per square for M8 and M9, the value of M7, because the kit gives none for them, so check the top's drop again with your own values for those layers.
 
-Power is measured by sign-off's ``power`` check on the activity of the bench run ``test=workload``.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Level
-     - Figure
-     - Value
-     - Limit
-     - Run
-   * - Partition
-     - power
-     - 44.0 mW
-     -
-     - ``make_signoff_2``
-   * - Partition
-     - IR drop
-     - 0.41% VDD, 0.39% VSS
-     - 0.5%
-     - ``make_signoff_2``
-   * - Top
-     - power of the whole block, four partitions included
-     - 195.5 mW
-     -
-     - ``make_signoff_2``
-   * - Top
-     - IR drop
-     - 0.96% VDD, 1.33% VSS
-     - 2.5%
-     - ``make_signoff_2``
+Power is measured by sign-off's ``power`` check on the activity of the bench run ``test=workload``, and IR drop by its ``ir`` check.
+The figures of the current layout are given in "Sajama-RDP".
 
 Reset and test
 --------------
@@ -298,7 +238,7 @@ The constraints bound each reset pin to one core period and check no hold on it.
 After a core reset, ``cmd_ready`` stays low for a quiet period of 128 cycles and until the map of its pseudo-channel is loaded.
 ``fuse_request`` rises again, so your fuse controller must present all eight maps after every core reset.
 APB accesses to core-side registers during a core reset end with ``apb_pslverr``.
-An APB reset abandons an access that is under way, and whether its write took effect is not defined.
+While an APB reset holds the APB slave, the slave answers no access, and an access held through the reset completes after it ("Sajama-RDP interface", section "Resets").
 
 Scan
 ~~~~
@@ -326,8 +266,7 @@ Chains are shifted with ``scan_mode`` and ``scan_en`` at 1 and both clocks at a 
 ``scan_en`` selects shift, and the integrated clock gates take it on their test enable.
 In functional operation both are held at 0.
 
-Chain lengths are balanced within each level and come from ``make check-scan``, which traces every chain in the final netlists.
-In the clean run ``make_signoff_2`` the 37 chains held 29,149 flops: 735 or 736 in each partition chain, 1,384 or 1,385 in chains 32 to 35 and 84 in chain 36 (``runs/own_checks.txt``).
+Chain lengths are balanced within each level, and ``make check-scan`` reports them as it traces every chain in the final netlists.
 The kit's scan flop ``SDFHx1`` has only an inverting output, so the polarity of a chain depends on its length and on the inverters that repair added, and ``make check-scan`` reports it for each chain.
 
 SRAM models
@@ -357,7 +296,7 @@ A real SRAM of another size or pin placement changes the partition floorplan, so
 Known limits and firmware
 -------------------------
 
-The block cannot detect three cases, because the TSV word carries no sequence tag and group 8 (valid, severity and SID) has no parity.
+The block cannot detect four cases, because the TSV word carries no sequence tag and group 8 (valid, severity and SID) has no parity.
 Each of them can leave one read carrying another read's data without poison.
 
 .. list-table::
@@ -370,11 +309,15 @@ Each of them can leave one read carrying another read's data without poison.
    * - M2
      - A spurious burst takes the oldest waiting read of a SID, which leaves poisoned as ``TIMING``. The genuine burst of that read then arrives and is taken by the next read of the SID, at exactly its ``SID_LATENCY``.
    * - M3
-     - A core die returns a burst for a refused issue after the pseudo-channel was enabled again, and the burst lands on a new read at its latency.
+     - A core die returns a burst for a refused issue more than 255 cycles after that issue, later than any ``SID_LATENCY``, and the burst lands on a new read at exactly that read's ``SID_LATENCY``.
+   * - H2
+     - A burst of a refused issue lands on the read of an issue accepted in the four cycles after it, because firmware changed that SID's ``SID_LATENCY`` in between so that the arrival matches it.
 
 Core dies must return a burst only for an accepted issue and never before its issue cycle.
 Firmware has these duties:
 
-- Program ``SID_LATENCY`` for every SID before any traffic, and again after every core reset. While a SID's latency is 0 (its reset value), every burst of that SID is poisoned. A latency must lie between 2 and RL - 8 for bursts to leave with data.
+- Program ``SID_LATENCY`` for every SID before any traffic, and again after every core reset. While a SID's latency is 0 (its reset value), every burst of that SID that arrives after its issue cycle is poisoned. Program each latency from 2 to RL - 8. Never write it while reads of that SID are in flight, nor between a refusal and the end of its hold-off, as case H2 requires.
 - Program ``RL`` in ``PC_CFG`` between 12 and 68 while the pseudo-channel is disabled and drained, and read it back. A write at any other time leaves ``RL`` unchanged without an error, and ``PC_CFG`` also accepts values up to 127, which can cause refusals.
-- Treat a refusal as fatal. It sets a bit of ``ERROR_STATUS[23:16]``, raises ``irq_error`` whatever ``IRQ_ENABLE`` holds, and clears ``ENABLE`` of the pseudo-channel. Reset the core side before you enable that pseudo-channel again, as case M3 requires.
+- Recover from a refusal without a reset. A refusal sets a bit of ``ERROR_STATUS[23:16]``, raises ``irq_error`` whatever ``IRQ_ENABLE`` holds, clears ``ENABLE`` of the pseudo-channel and holds its ``cmd_ready`` low for 256 cycles. Read the ``REFUSED`` record to find the illegal RL, wait until ``PC_STATUS`` shows the pseudo-channel drained and ``HOLD_OFF`` clear, write ``PC_CFG`` with ``ENABLE`` = 0 and a legal RL, read RL back, and then write ``ENABLE`` = 1 ("Sajama-RDP interface", section "Refusal hold-off").
+- After every core reset, unless the core dies were reset too, keep ``ENABLE`` clear until 256 core cycles (214 ns) after ``RESET_STATUS.CORE_IN_RESET`` reads 0, because the hold-off does not last across a core reset.
+- A SID whose burst never came returns no data until a core reset. When ``MISSING`` records go on together with ``LATE`` records of one SID, reset the core side.

@@ -212,6 +212,7 @@ While it is high, a cycle with ``fuse_valid`` high loads ``fuse_map`` as the map
 A later load of the same pseudo-channel while ``fuse_request`` is high overwrites it.
 A ``fuse_valid`` while ``fuse_request`` is low is ignored.
 A load takes effect on a whole TSV word, never on part of one.
+A load in cycle *n* acts on every word that reaches the TSV pins from cycle *n* + 5 - ⌊*p*/2⌋ on, *p* being ``fuse_addr``, and on no earlier word.
 A core reset alone returns every map to 63 and every map to unloaded, so ``fuse_request`` rises again and the fuse controller reloads all eight.
 
 Read issue and release
@@ -220,7 +221,7 @@ Read issue and release
 The channel command logic presents ``cmd_valid[p]`` with ``cmd_sid[2p+1:2p]`` for each read, at most one per pseudo-channel per cycle.
 An issue in a cycle in which ``cmd_ready[p]`` is low is dropped and counted in ``DROP_COUNT``.
 
-An accepted issue in cycle *c* allocates the next free slot in issue order and appends it to the queue of its SID.
+An accepted issue in cycle *c* allocates the slot after the one allocated last (slot 0 after a core reset, wrapping after slot ``ROB_DEPTH`` - 1, and none for a refused issue) and appends it to the queue of its SID.
 The slot is released in cycle *c* + RL exactly: ``phy_valid[p]`` is high in that cycle, and no other issue is released in it.
 Releases therefore leave in issue order, one per cycle at most, at a fixed RL.
 
@@ -271,8 +272,9 @@ A pop and an append of one SID in one cycle on a queue of one entry leave the ap
 The removal of a missing slot counts as a pop, so a removal and an append of one SID on a one-entry queue also leave the appended slot at the head.
 A rise (a missing release) and a fall (a ``LATE`` drop) of one SID's missing count in one cycle leave it unchanged.
 The missing count saturates at 127.
-A lost burst makes the later bursts of its SID claim the wrong slots.
-Every such burst is poisoned and logged ``TIMING``, so wrong data never leaves unpoisoned: with ``SID_LATENCY`` programmed because the shifted arrival misses the claimed slot's latency, and without it because every burst of the SID is poisoned.
+A burst that never comes keeps the missing count of its SID above zero until a core reset, so every later read of that SID leaves missing or poisoned.
+Its burst is either dropped as ``LATE``, or claims an earlier read's slot and is poisoned as ``TIMING``.
+Wrong data never leaves unpoisoned, because with ``SID_LATENCY`` programmed the shifted arrival misses the claimed slot's latency, and with ``SID_LATENCY`` at 0 the burst arrives after the claimed slot's issue cycle.
 
 Core dies must return a burst only for an accepted issue, never before its issue cycle (*a* ≥ *c*).
 Four cases are not detected, because the TSV word carries no sequence tag and group 8 (valid, severity, SID) has no parity:
@@ -353,7 +355,7 @@ Legal read latency
 
 RL is legal from 12 to ``ROB_DEPTH`` + 4 (68 as built).
 At one issue per cycle, a slot is allocated for at most RL - 4 cycles, so a legal RL never refuses an issue.
-``SID_LATENCY`` of a SID must be at least 2 and at most RL - 8 for its bursts to leave with data.
+``SID_LATENCY`` of a SID must be at most RL - 8 for its bursts to leave with data, and you program it from 2 to RL - 8.
 The ``PC_CFG`` register takes RL values from 12 to 127: an RL above the legal range is accepted and can cause refusals.
 
 ``cmd_ready``
@@ -363,11 +365,13 @@ The ``PC_CFG`` register takes RL values from 12 to 127: an RL above the legal ra
 
 - the core side is out of reset, and the quiet period of 128 cycles after its reset has ended;
 - the map of pseudo-channel *p* is loaded;
-- ``ENABLE`` of pseudo-channel *p* is set, and the pseudo-channel was drained (no slot allocated and no issue in flight) at some time since ``ENABLE`` was last set;
+- ``ENABLE`` of pseudo-channel *p* is set, and the pseudo-channel was drained (no slot allocated and no issue in flight) at some time since ``ENABLE`` last changed from 0 to 1;
 - no refusal hold-off of pseudo-channel *p* is running (release 1.1).
 
 So clearing ``ENABLE`` stops issues at once, while bursts are still accepted until every allocated slot is released.
 Setting ``ENABLE`` again raises ``cmd_ready`` only once that drain is complete.
+With ``ENABLE`` set, ``cmd_ready`` rises in cycle *d* - 1, where *d* is the release of the last allocated slot, or two cycles after the write of ``ENABLE`` if that is later.
+Bursts are taken from cycle *r* + 133, and ``cmd_ready`` can be high from cycle *r* + 134, where ``core_rst_n`` rises in cycle *r*.
 Bursts that arrive during the quiet period, or before the pseudo-channel's map is loaded, are dropped and counted in ``DROP_COUNT``, and are not logged.
 
 An issue in the first cycle in which ``cmd_ready`` is high is accepted.
@@ -388,7 +392,7 @@ A record that finds its FIFO full, or reaches the arbiter while the active bank 
      - Meaning
    * - 63:48
      - ``time``
-     - Low 16 bits of a core-cycle counter, cleared by core reset, taken as the record enters its FIFO, within 16 cycles of the events' pin cycles; records of one pseudo-channel are in time order, while records of different pseudo-channels follow the arbiter
+     - Low 16 bits of a core-cycle counter that a core reset clears, taken as the record enters its FIFO. It lies within 16 cycles before or after the events' pin cycles, counting pin cycles from the cycle in which ``core_rst_n`` last rose. Records of one pseudo-channel are in time order, and records of different pseudo-channels follow the arbiter.
    * - 47:45
      - ``pc``
      - Pseudo-channel
@@ -435,7 +439,7 @@ A record that finds its FIFO full, or reaches the arbiter while the active bank 
      -
      - Zero
 
-A record for a burst dropped as ``LATE`` at *d* - 7 (a claim whose write is cancelled) carries ``LATE`` alone for that burst.
+A burst dropped as ``LATE`` at *d* - 7 (a claim whose write is cancelled) carries ``LATE`` alone in its record, and counts in ``DROP_COUNT`` only, whatever its severity, parity or latency.
 
 The error log is two banks of 256 records.
 Hardware writes records into the active bank at increasing addresses from 0.
@@ -450,9 +454,13 @@ Registers
 The APB slave is APB3 with wait states.
 Every register is 32 bits, at a word-aligned address, and bits not listed read 0 and ignore writes.
 ``RESET_STATUS`` and ``ID`` are held on the APB side.
-Every other register is held on the core side, and the APB slave reaches it through a request and acknowledge handshake, which takes some ``apb_clk`` cycles of wait states.
+Every other register is held on the core side, and the APB slave reaches it through a request and acknowledge handshake.
+With the ``func`` clocks, an access to a core-side register takes 4 wait states.
+The first access after an APB reset can take up to 7, if its setup phase starts at the first ``apb_clk`` edge after ``apb_rst_n`` rises, because the slave stays in reset until the fourth or fifth edge after that rise, or after a short reset waits for the acknowledge of an access that the reset cut off to fall.
+These figures hold while four ``core_clk`` periods and the set-up of a synchronizer flop fit into one ``apb_clk`` period, and a slower ``core_clk`` adds wait states.
 An access to a core-side register while the core side is in reset, or one during which the core reset arrives, ends with ``apb_pslverr`` high, and a read returns 0.
 An access to an unmapped address ends with ``apb_pslverr`` high and changes nothing.
+A write to a read-only register ends without ``apb_pslverr`` and changes nothing.
 
 .. list-table::
    :header-rows: 1
@@ -471,7 +479,7 @@ An access to an unmapped address ends with ``apb_pslverr`` high and changes noth
      - ``RESET_STATUS``
      - RO, W1C
      - 0x0
-     - [0] ``CORE_RESET``, set while the core side is in reset and sticky after it, cleared by writing 1; [1] ``CORE_IN_RESET``, live
+     - [0] ``CORE_RESET``, set while the core side is in reset and sticky after it, cleared by writing 1; [1] ``CORE_IN_RESET``, live. A read that shows ``CORE_IN_RESET`` also shows ``CORE_RESET``.
    * - 0x010 + 4*p*
      - ``PC_CFG[p]``
      - RW
@@ -481,7 +489,7 @@ An access to an unmapped address ends with ``apb_pslverr`` high and changes noth
      - ``SID_LATENCY``
      - RW
      - 0x0
-     - [8s+7:8s] core-die latency of SID *s* in cycles; 0 (unprogrammed) poisons every burst of that SID
+     - [8s+7:8s] core-die latency of SID *s* in cycles; 0 (unprogrammed) poisons every burst of that SID that arrives after its issue cycle
    * - 0x034
      - ``IRQ_ENABLE``
      - RW
@@ -495,7 +503,7 @@ An access to an unmapped address ends with ``apb_pslverr`` high and changes noth
    * - 0x040
      - ``PC_STATUS``
      - RO
-     - 0x0
+     - 0x0000_FF00
      - [7:0] map loaded; [15:8] drained (no slot allocated); [23:16] ``cmd_ready``; [31:24] ``HOLD_OFF``, a refusal hold-off is running (release 1.1, reads 0 in release 1.0)
    * - 0x044
      - ``LOG_CTRL``
@@ -548,6 +556,7 @@ An access to an unmapped address ends with ``apb_pslverr`` high and changes noth
      - 0x0
      - [15:0] bursts released with data, saturating
 
+A counter or an ``ERROR_STATUS`` bit takes an event within 16 cycles of its pin cycle.
 A counter that counts an event in the cycle in which firmware clears it ends at 0 (the clear wins).
 A W1C write and a new event on the same status bit in one cycle leave the bit set (the event wins).
 A write to ``PC_CFG[p]`` takes its ``RL`` field only if the pseudo-channel was disabled and drained before the write and the value is 12 or more; otherwise ``RL`` keeps its value, the ``ENABLE`` field still takes effect, and no error is signalled, so firmware reads ``RL`` back to confirm.
@@ -555,7 +564,7 @@ A hardware clear of ``ENABLE`` after a refusal and a firmware write of ``PC_CFG`
 A write of ``LOG_CTRL`` with ``SWAP`` while ``ACTIVE_COUNT`` is 0 still swaps.
 
 ``irq_error`` is high while any bit of ``ERROR_STATUS[9:0]`` is set together with its ``IRQ_ENABLE`` bit, or any bit of ``ERROR_STATUS[23:16]`` is set.
-It is synchronized into ``apb_clk``, so it follows the status some cycles later.
+It follows ``ERROR_STATUS`` and ``IRQ_ENABLE`` within 4 ``apb_clk`` cycles.
 
 Resets
 ------
@@ -564,12 +573,18 @@ Both resets are asserted asynchronously and released through synchronizers in th
 Each synchronizer keeps an asynchronously cleared pair of flops to catch a short pulse, followed by two ordinary flops, so that the assertion too reaches the logic only at a clock edge of its own domain.
 
 A core reset alone returns every core-side register to its reset value (every pseudo-channel disabled and ``cmd_ready`` low), clears the reorder buffers, the maps, the error-log state and the counters, and sets ``RESET_STATUS.CORE_RESET``.
+When ``core_rst_n`` falls in cycle *x*, releases due up to cycle *x* + 4 still leave, ``phy_valid`` is low from cycle *x* + 5 and ``cmd_ready`` from cycle *x* + 4.
 Bursts and issues during the reset and its quiet period are dropped.
+Records, counts and status bits of events in the last cycles before a core reset reaches the logic can be lost, or, after a short reset, appear after it with a time near 0.
 APB accesses to core-side registers meanwhile end with ``apb_pslverr``, and the first one after the reset ends sees the reset values.
 
 An APB reset alone resets only the APB slave, ``RESET_STATUS``, ``irq_error`` and the APB side of the handshakes.
-An access under way when it arrives is abandoned, and whether its write took effect is not defined.
-Core-side traffic and registers continue untouched, and the first access after the APB reset ends completes normally, possibly with extra wait states.
+Core-side traffic and registers continue untouched.
+While the APB reset holds the slave, it completes no access.
+An access that the master holds through the reset completes normally after it.
+If the core side had already taken its write, the write takes effect again (a second ``LOG_CTRL`` swap, for example).
+Whether the write of an access that the master abandons during the reset took effect is not defined.
+An APB reset clears ``CORE_RESET`` unless the core side is still in reset, as the APB side sees it through its synchronizer, when the APB reset ends.
 
 Partition ports
 ---------------
