@@ -178,7 +178,7 @@ signoff: $(MACRO_POWER_DIR)/fakeregfile_64x64.lib $(MACRO_POWER_DIR)/fakeram_256
 	$(MAKE) place-top
 	$(MAKE) route-top eco-top bumps-top
 	signoff run signoff/rdp_top.toml --out build/so/rdp_top -j 8 --record; echo $$? > build/so/rdp_top.status
-	$(MAKE) -k check-targets check-scan check-xprop flat-timing check-gating check-test-enables check-mutants check-mutants-bad check-bench; echo $$? > build/so/checks.status
+	$(MAKE) -k check-targets check-scan check-xprop flat-timing check-shift-timing check-gating check-test-enables check-mutants check-mutants-bad check-bench; echo $$? > build/so/checks.status
 	@for part in $(SIGNOFF_PARTS); do echo "make signoff: $$part exit $$(cat build/so/$$part.status)"; done
 	@test "$$(cd build/so && cat $(addsuffix .status,$(SIGNOFF_PARTS)) | sort -u)" = 0
 

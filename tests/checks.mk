@@ -4,7 +4,8 @@ include tools/checks.mk
 
 .PHONY: check-scan check-scan-bad check-scan-trial check-xprop check-xprop-bad flat-timing flat-timing-bad \
   check-targets check-targets-bad check-bad-inputs check-gating check-gating-bad check-test-enables \
-  check-test-enables-bad check-gating-bad-expected check-bench check-bench-bad
+  check-test-enables-bad check-gating-bad-expected check-bench check-bench-bad check-shift-timing \
+  check-shift-timing-channel check-shift-timing-bad check-shift-timing-bad-expected
 
 CHECK_DIR := build/checks
 TOP_RESULTS := build/rdp_top/results/asap7/rdp_top/base
@@ -126,6 +127,46 @@ flat-timing-bad:
 	grep -q "set core_period 250" $(FLAT_BAD_DIR)/rdp_top.sdc
 	$(MAKE) --no-print-directory flat-timing FLAT_SDC=$(FLAT_BAD_DIR)/rdp_top.sdc FLAT_DIR=$(FLAT_BAD_DIR)
 
+# Shift timing of every scan flop at both levels, the gated ones included
+# Call as $(call shift_timing,LEVEL,NETLIST,SDC,LIBS,LOG)
+SHIFT_DIR := $(CHECK_DIR)/shift
+SHIFT_CHANNEL_NETLIST ?= $(CHANNEL_NETLIST)
+
+define shift_timing
+	@mkdir -p $(SHIFT_DIR)
+	@SHIFT_LIBS="$(4)" SHIFT_NETLIST=$(2) SHIFT_TOP=$(1) SHIFT_SDC=$(3) \
+	  timeout 1800 sta -no_splash -exit tests/checks/shift_timing.tcl > $(5) 2>&1; status=$$?; \
+	  grep "^shift timing:" $(5); \
+	  if [ $$status -ne 0 ] || ! grep -q "^shift timing: PASS" $(5); then echo "shift timing: $(1) FAIL (exit $$status), see $(5)"; exit 1; fi
+endef
+
+check-shift-timing-channel: $(SS_LIBS) $(FLAT_MACRO_LIBS)
+	$(call need,check-shift-timing-channel,$(SHIFT_CHANNEL_NETLIST))
+	$(call shift_timing,rdp_channel,$(SHIFT_CHANNEL_NETLIST),$(CHANNEL_SDC),$(SS_LIBS) $(FLAT_MACRO_LIBS),$(SHIFT_DIR)/rdp_channel.log)
+
+check-shift-timing: check-shift-timing-channel
+	$(call need,check-shift-timing,$(TOP_NETLIST) $(CHANNEL_VIEWS)/rdp_channel_slow.lib)
+	$(call shift_timing,rdp_top,$(TOP_NETLIST),$(TOP_SDC),$(SS_LIBS) $(FLAT_MACRO_LIBS) $(CHANNEL_VIEWS)/rdp_channel_slow.lib,$(SHIFT_DIR)/rdp_top.log)
+
+# The partition constraints with the scan_en port held at 1 in shift, as before the scan flops' own enables took the case
+check-shift-timing-bad: $(SS_LIBS) $(FLAT_MACRO_LIBS)
+	$(call need,check-shift-timing-bad,$(SHIFT_CHANNEL_NETLIST))
+	@mkdir -p $(SHIFT_DIR)
+	cp $(CHANNEL_SDC) $(SHIFT_DIR)/rdp_channel_port_held.sdc
+	printf 'if {$$mode eq "shift"} {\n  set_case_analysis 1 [get_ports scan_en]\n}\n' >> $(SHIFT_DIR)/rdp_channel_port_held.sdc
+	$(call shift_timing,rdp_channel,$(SHIFT_CHANNEL_NETLIST),$(SHIFT_DIR)/rdp_channel_port_held.sdc,$(SS_LIBS) $(FLAT_MACRO_LIBS),$(SHIFT_DIR)/rdp_channel_bad.log)
+
+# The landing checks' form of check-shift-timing-bad, which passes only when the check finds untimed scan flops
+check-shift-timing-bad-expected:
+	@mkdir -p $(SHIFT_DIR)
+	@if $(MAKE) --no-print-directory check-shift-timing-bad > $(SHIFT_DIR)/bad.log 2>&1; then \
+	  echo "shift timing: the constraints with scan_en held at the port passed, as they must not"; exit 1; \
+	elif grep -q "^shift timing: FAIL, [1-9][0-9]* of" $(SHIFT_DIR)/bad.log; then \
+	  grep "^shift timing: FAIL" $(SHIFT_DIR)/bad.log; echo "shift timing: the constraints with scan_en held at the port leave scan flops untimed, as they must"; \
+	else \
+	  tail -n 5 $(SHIFT_DIR)/bad.log; echo "shift timing: the bad input failed without finding untimed scan flops"; exit 1; \
+	fi
+
 # Targets that sign-off does not measure
 TARGETS_DIR := $(CHECK_DIR)/targets
 LATENCY_LOG ?= $(TARGETS_DIR)/latency.log
@@ -157,7 +198,7 @@ check-targets-bad: $(LATENCY_LOG)
 # Every check must fail on its bad input
 check-bad-inputs:
 	@mkdir -p $(CHECK_DIR); \
-	for target in check-scan-bad check-xprop-bad check-targets-bad flat-timing-bad check-gating-bad check-test-enables-bad check-bench-bad; do \
+	for target in check-scan-bad check-xprop-bad check-targets-bad flat-timing-bad check-shift-timing-bad check-gating-bad check-test-enables-bad check-bench-bad; do \
 	  echo "bad inputs: running $$target"; \
 	  if $(MAKE) --no-print-directory $$target > $(CHECK_DIR)/$$target.log 2>&1; then \
 	    echo "bad inputs: FAIL, $$target passed, see $(CHECK_DIR)/$$target.log"; exit 1; \

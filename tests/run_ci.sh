@@ -103,6 +103,10 @@ step top_synthesis make synth-top
 step gating_equivalence make check-gating
 step gating_equivalence_fails make check-gating-bad-expected
 
+# Shift timing of every scan flop of the routed partition, and its failure with scan_en held at the port
+step shift_timing make check-shift-timing-channel
+step shift_timing_fails make check-shift-timing-bad-expected
+
 # Every bench test in the four-state simulator
 step bench_four_state make check-bench
 

@@ -30,11 +30,16 @@ set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_64x64]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_64x64]
 
 # Hold the scan enable per mode
-# The flow leaves scan_en free so that both its shift and capture paths get repaired.
+# The flow leaves scan_en free so that both its shift and capture paths get repaired. Shift holds the scan
+# flops' own enables rather than the port, because a clock gate whose test enable is held at 1 passes no clock
+# edge in the timer and would leave every register behind it untimed.
 if {$mode eq "func"} {
   set_case_analysis 0 [get_ports scan_en]
 } elseif {$mode eq "shift"} {
-  set_case_analysis 1 [get_ports scan_en]
+  set scan_enables [get_pins -quiet -of_objects [get_cells -quiet -hierarchical -filter "ref_name =~ SDF*"] -filter "lib_pin_name == SE"]
+  if {[llength $scan_enables] > 0} {
+    set_case_analysis 1 $scan_enables
+  }
 }
 
 # Drivers and loads

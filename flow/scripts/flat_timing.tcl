@@ -59,19 +59,6 @@ source $::env(FLAT_SDC)
 set_propagated_clock [all_clocks]
 progress "constraints read"
 
-# Open the clock gates in shift
-# The timer passes no clock edge through a gate whose test enable is held at 1, which in shift would leave every
-# gated register untimed. The scan flops' own enables keep the case, the gates' test enables go free, and paths
-# from scan_en are false, because it stays at 1 through shift.
-if {$mode eq "shift"} {
-  set scan_flops [get_cells -hierarchical -filter "ref_name =~ SDF*"]
-  set scan_enables [get_pins -of_objects $scan_flops -filter "lib_pin_name == SE"]
-  unset_case_analysis [get_ports scan_en]
-  set_case_analysis 1 $scan_enables
-  set_false_path -from [get_ports scan_en]
-  progress "scan_en held at 1 on [llength $scan_enables] scan flops and free at the clock gates"
-}
-
 # Derate the partitions' reorder macros as the partition constraints do
 # The top constraints do not name them, because the top sees each partition through its own Liberty.
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_64x64]

@@ -53,7 +53,7 @@ done
 
 # Print the tables and judge every line
 # Every interface has paths in both modes. Only the partitions' scan_en pins may go untimed, because case analysis
-# holds scan_en in both modes.
+# holds scan_en in func.
 if [ "${#finished[@]}" -gt 0 ]; then
     awk -v runs="func SS,func FF,shift SS,shift FF" \
         -v interfaces="tsv cmd-in phy-out fuse apb irq scan to-partition from-partition internal" \
