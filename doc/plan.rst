@@ -511,6 +511,7 @@ Clocks
 
 Uncertainty is 25 ps for setup and 8 ps for hold in both modes, with a 5% derate early and late.
 In ``shift``, ``scan_mode`` and ``scan_en`` are both 1.
+The ``shift`` constraints hold ``scan_en`` at 1 on the scan flops' own enables rather than at the port, because a clock gate whose test enable is a constant 1 passes no clock edge in the timer, and the gated registers would go untimed.
 The two clocks are asynchronous.
 Paths between them are bounded to one core period so that the held data of the handshakes is stable when the synchronized request arrives, and they have no hold relation.
 
@@ -858,6 +859,7 @@ Hold repair therefore needs more cells, and two changes keep their number and po
 
 In ``shift`` each scan input reaches its first flop through a port buffer, a delay buffer and a hold cell, against a reference register behind a clock gate, and any step that hold repair can take there costs over 25 ps of func setup.
 An ECO on the routed partition therefore replaces the port buffer (``BUFx2``) of each scan input under 8 ps of shift hold at FF by the delay cell ``HB1xp67``, which adds about 1.1 ps of hold for about 3.6 ps of setup at SS, where the input keeps at least 20 ps of func setup.
+An input under 20 ps of func setup at SS instead takes the LVT cell of its port buffer, where its shift hold at FF stays at least 8 ps, because sign-off's extraction has given up to 6 ps less setup on a scan input than the flow's.
 The cell is narrower than the buffer, so it stays in place and only its two nets are routed again.
 The top is synthesized, placed and routed against the partition's views before this ECO and signed off against those after it, because the three changed scan arcs gave synthesis a different top netlist, whose layout lost the issue inputs' setup.
 

@@ -39,16 +39,42 @@ proc port_buffer {block port} {
 # and cost about 3.6 ps of func setup at SS, against 10 ps of hold and 24 ps of setup for the next step up.
 set slow_buffer [[ord::get_db] findMaster HB1xp67_ASAP7_75t_R]
 set allowed_file $::env(RESULTS_DIR)/eco_scan_allowed.txt
+set faster_file $::env(RESULTS_DIR)/eco_scan_faster.txt
 
-# List the inputs whose setup allows the slower buffer
-# Each keeps at least 20 ps of func setup at SS, above the partition's margin of 10 ps.
+# A port buffer under the setup floor can take the LVT cell of its size instead
+# The swap keeps the footprint, so the cell stays where it is.
+proc fast_buffer {inst} {
+  set name [[$inst getMaster] getName]
+  if {![string match BUF*_ASAP7_75t_R $name]} {
+    return NULL
+  }
+  return [[ord::get_db] findMaster [string range $name 0 end-1]L]
+}
+
+# List the inputs whose setup allows the slower buffer, and those that need a faster one
+# Each slowed input keeps at least 20 ps of func setup at SS, above the partition's margin of 10 ps. Sign-off's
+# extraction gave up to 6 ps less setup on a scan input than this step's, so an input under the same 20 ps takes the
+# LVT buffer where that gains setup.
 if {$step eq "setup"} {
   set allowed {}
+  set faster {}
   foreach port [get_ports {scan_in[*]}] {
     set inst [port_buffer $block $port]
     if {$inst eq "" || ![string match BUF* [[$inst getMaster] getName]]} continue
     set before [port_slack $port max slow]
     set master [$inst getMaster]
+    if {$before < 20.0} {
+      set fast [fast_buffer $inst]
+      if {$fast eq "NULL"} continue
+      $inst swapMaster $fast
+      set after [port_slack $port max slow]
+      $inst swapMaster $master
+      puts [format "eco: %s setup %.1f ps, %.1f ps with %s" [get_full_name $port] $before $after [$fast getName]]
+      if {$after > $before} {
+        lappend faster [$inst getName]
+      }
+      continue
+    }
     $inst swapMaster $slow_buffer
     set after [port_slack $port max slow]
     $inst swapMaster $master
@@ -60,7 +86,10 @@ if {$step eq "setup"} {
   set channel [open $allowed_file w]
   puts $channel [join $allowed \n]
   close $channel
-  puts "eco: [llength $allowed] scan input buffers may be slowed"
+  set channel [open $faster_file w]
+  puts $channel [join $faster \n]
+  close $channel
+  puts "eco: [llength $allowed] scan input buffers may be slowed, [llength $faster] may be made faster"
   exit
 }
 
@@ -68,6 +97,9 @@ if {$step eq "setup"} {
 # The floor of 8 ps leaves room for sign-off's extraction above the +5 ps margin.
 set channel [open $allowed_file]
 set allowed [split [string trim [read $channel]] \n]
+close $channel
+set channel [open $faster_file]
+set faster [split [string trim [read $channel]] \n]
 close $channel
 puts [format "eco: before, shift hold %.1f ps" [worst_slack -min -corner fast]]
 
@@ -94,6 +126,25 @@ foreach port [get_ports {scan_in[*]}] {
   puts [format "eco: %s shift hold %.1f -> %.1f ps" [get_full_name $port] $hold $after]
 }
 puts "eco: $swapped scan input buffers slowed"
+
+# Speed up the port buffers of the inputs under the setup floor where shift hold stays above its floor
+set swapped 0
+foreach port [get_ports {scan_in[*]}] {
+  set inst [port_buffer $block $port]
+  if {$inst eq "" || [$inst getName] ni $faster} continue
+  set hold [port_slack $port min fast]
+  set master [$inst getMaster]
+  $inst swapMaster [fast_buffer $inst]
+  set after [port_slack $port min fast]
+  if {$after < 8.0} {
+    $inst swapMaster $master
+    puts [format "eco: %s kept, shift hold %.1f ps would fall to %.1f ps" [get_full_name $port] $hold $after]
+    continue
+  }
+  incr swapped
+  puts [format "eco: %s made faster, shift hold %.1f -> %.1f ps" [get_full_name $port] $hold $after]
+}
+puts "eco: $swapped scan input buffers made faster"
 
 detailed_placement
 check_placement -verbose
