@@ -217,10 +217,14 @@ GATING_RTL := $(GATING_DIR)/reference/rtl
 GATING_CHANNEL_NETLIST ?= build/synth/rdp_channel/synth.v
 GATING_TOP_NETLIST ?= build/synth/rdp_top/synth.v
 
-$(GATING_RTL)/.taken:
+# The reset repairs of commit 2dd9e6c change function, so the reference takes them too, from the repository's history.
+GATING_REPAIRS := 2dd9e6c
+
+$(GATING_RTL)/.taken: tests/checks.mk
 	rm -rf $(GATING_DIR)/reference
 	mkdir -p $(GATING_DIR)/reference
 	git archive $(GATING_REFERENCE) rtl | tar -x -C $(GATING_DIR)/reference
+	git diff $(GATING_REPAIRS)~1 $(GATING_REPAIRS) -- rtl | patch -d $(GATING_DIR)/reference -p1
 	touch $@
 
 check-gating: $(GATING_RTL)/.taken build/lib/fakeregfile_64x64.lib build/lib/fakeram_256x64.lib $(SS_LIBS)
