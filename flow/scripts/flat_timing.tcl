@@ -267,7 +267,7 @@ interp eval $reader {
   }
   proc set_input_delay {args} { record_budget $args }
   proc set_output_delay {args} { record_budget $args }
-  foreach command {source create_clock get_clocks get_lib_cells set_timing_derate set_case_analysis set_driving_cell set_load} {
+  foreach command {source create_clock get_clocks get_lib_cells get_cells get_pins set_timing_derate set_case_analysis set_driving_cell set_load} {
     proc $command {args} {}
   }
 }
