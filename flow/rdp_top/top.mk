@@ -86,16 +86,21 @@ signoff-top: $(MACRO_POWER_DIR)/fakeram_256x64.lib $(MACRO_POWER_DIR)/fakeregfil
 
 # Timing ECO on the routed top, as the flow variant eco
 # The routed database before fill is copied, repaired on the base run's extracted parasitics, routed again
-# where it changed, and then filled, reported and streamed as usual.
+# where it changed, and then filled, reported and streamed as usual. Flat timing of the base layout in func comes
+# first, because the ECO takes its reference arrivals from it, and its own verdict on the base is not used.
 ECO_RESULTS := build/rdp_top/results/asap7/rdp_top/eco
+ECO_FLAT_DIR := build/rdp_top/flat_base
 eco-top: NUM_CORES = 4
 eco-top:
-	rm -rf $(ECO_RESULTS) build/rdp_top/logs/asap7/rdp_top/eco build/rdp_top/reports/asap7/rdp_top/eco
+	rm -rf $(ECO_RESULTS) $(ECO_FLAT_DIR) build/rdp_top/logs/asap7/rdp_top/eco build/rdp_top/reports/asap7/rdp_top/eco
+	-$(MAKE) --no-print-directory flat-timing FLAT_DIR=$(ECO_FLAT_DIR) FLAT_MODES=func \
+	  TOP_NETLIST=$(TOP_RESULTS)/6_final.v TOP_SPEF_SS=$(TOP_RESULTS)/6_final.spef TOP_SPEF_FF=$(TOP_RESULTS)/6_final.spef \
+	  > build/rdp_top/flat_base.log 2>&1
 	mkdir -p $(ECO_RESULTS)
 	cp -p $(TOP_RESULTS)/[1-4]_* $(TOP_RESULTS)/5_1_* $(TOP_RESULTS)/5_2_route.odb $(TOP_RESULTS)/route.guide $(ECO_RESULTS)/
 	$(ORFS_MAKE) DESIGN_CONFIG=$(CURDIR)/flow/rdp_top/config.mk FLOW_VARIANT=eco \
-	  ECO_SPEF=$(CURDIR)/$(TOP_RESULTS)/6_final.spef RUN_SCRIPT=$(CURDIR)/flow/scripts/top_eco.tcl \
-	  RUN_LOG_NAME_STEM=5_2_eco run
+	  ECO_SPEF=$(CURDIR)/$(TOP_RESULTS)/6_final.spef ECO_FLAT_DIR=$(CURDIR)/$(ECO_FLAT_DIR) \
+	  RUN_SCRIPT=$(CURDIR)/flow/scripts/top_eco.tcl RUN_LOG_NAME_STEM=5_2_eco run
 	touch $(ECO_RESULTS)/5_2_route.odb
 	$(ORFS_MAKE) DESIGN_CONFIG=$(CURDIR)/flow/rdp_top/config.mk FLOW_VARIANT=eco \
 	  -o $(CURDIR)/$(ECO_RESULTS)/1_2_yosys.v -o $(CURDIR)/$(ECO_RESULTS)/1_2_yosys.sdc \

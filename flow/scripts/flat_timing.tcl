@@ -384,6 +384,11 @@ foreach instance $partitions {
     set budget [dict get $budgets $port]
     set total [expr {$launch + $capture + $uncertainty}]
     incr timed($group)
+
+    # Name each pin within 10 ps of its budget, for the top ECO
+    if {$budget - $used < 10.0} {
+      puts [format "%s: near budget %s/%s %.1f %.1f" $label $instance $port $used $budget]
+    }
     if {![info exists margin($group)] || $budget - $used < $margin($group)} {
       set margin($group) [expr {$budget - $used}]
       set worst($group) [list $used $budget $instance/$port]

@@ -10,6 +10,7 @@ set block [ord::get_db_block]
 set ::clock_tree_built 1
 set ::env(SIGNOFF_MODE) func
 source $::env(TOP_SDC)
+set reference [at_mean_arrival core_clk]
 source $::env(PLATFORM_DIR)/setRC.tcl
 foreach corner {slow fast} {
   read_spef -corner $corner $::env(ECO_SPEF)
@@ -17,6 +18,49 @@ foreach corner {slow fast} {
 set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
 puts [format "eco: before, setup %.1f ps, hold %.1f ps" [worst_slack -max] [worst_slack -min]]
+
+# Set the floors in terms of flat timing
+# The port budgets count from a reference register near the mean clock arrival. This session takes it among the
+# top's own registers, chosen before the parasitics are read, while flat timing takes it over the whole block with
+# the partitions' registers, so the two read the issue and fuse captures up to 20 ps apart in hold, and by a
+# different amount in setup. Flat timing of this layout before the ECO gives its reference's early arrival at FF
+# and late arrival at SS, and their gaps to this session's reference turn the flat margins into local floors.
+proc flat_reference {corner} {
+  set log $::env(ECO_FLAT_DIR)/func_$corner.log
+  if {![file exists $log]} {
+    puts "eco: FAIL, no flat timing log $log"
+    exit 1
+  }
+  set channel [open $log]
+  set text [read $channel]
+  close $channel
+  if {![regexp -line "^flat func $corner: reference core_clk \\S+ \\S+ \\S+ (\\S+) (\\S+)\$" $text -> early late]} {
+    puts "eco: FAIL, no reference line in $log"
+    exit 1
+  }
+  return [list $early $late]
+}
+
+if {[lindex $reference end-1] ne "-reference_pin"} {
+  puts "eco: FAIL, the constraints took no reference pin for core_clk"
+  exit 1
+}
+set reference_pin [lindex $reference end]
+lassign [flat_reference FF] flat_early
+lassign [flat_reference SS] - flat_late
+set local_early [get_property $reference_pin arrival_min_rise]
+set local_late [get_property $reference_pin arrival_max_rise]
+set hold_offset [expr {$flat_early - $local_early}]
+set setup_offset [expr {$local_late - $flat_late}]
+
+# Keep the flat margins of +5 ps hold and +10 ps setup with 1 ps and 2 ps to spare
+# The floors are judged on the base run's extraction, and flat timing after the ECO read the captures up to 1 ps
+# less hold and 2.5 ps less setup than they foresaw.
+set hold_floor [expr {6.0 - $hold_offset}]
+set capture_setup_floor [expr {12.0 - $setup_offset}]
+puts [format "eco: reference %s, early %.1f ps at FF and late %.1f ps at SS, flat %.1f and %.1f ps" \
+        [get_full_name $reference_pin] $local_early $local_late $flat_early $flat_late]
+puts [format "eco: hold floor %.1f ps, capture setup floor %.1f ps" $hold_floor $capture_setup_floor]
 
 # Note every cell's master and place
 set before [dict create]
@@ -34,12 +78,7 @@ repair_timing -hold -hold_margin 3
 # The tree step buffers these inputs for hold on placement estimates, and routing then adds delay of its
 # own, so the inputs end with more hold slack at FF than the margin asks. Every 1 ps of hold at FF costs
 # about 2.5 ps of setup at SS. Hold buffers next to the port are removed, or the last one made smaller, while
-# the input's worst hold slack at FF stays above the floor below. This session times one extraction at both
-# corners and judges a removal before its nets are routed again, and with a floor of 8 ps sign-off read 10 ps
-# less on cmd_sid[12] (-1.8 ps).
-# Flat timing reads the issue and fuse captures 16 to 20 ps less hold than this timing does, because its port
-# reference, a partition register, is derated early through the partition's tree. A floor of 26 ps here leaves
-# flat timing the +5 ps margin.
+# the input's worst hold slack at FF stays above the hold floor.
 proc min_arrival {pin} {
   set arrival 1e9
   foreach edge {rise fall} {
@@ -72,7 +111,6 @@ proc single_load {net} {
   return [[lindex $loads 0] getInst]
 }
 
-set hold_floor 26.0
 set small_buffer [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
 set removed 0
 set resized 0
@@ -119,8 +157,8 @@ foreach port [get_ports {cmd_valid* cmd_sid*}] {
 puts "eco: $removed hold buffers removed and $resized made smaller on the issue inputs"
 
 # Delay the issue and fuse captures under the floor
-# Each capture flop below the floor gets a buffer in front of its D pin, at most two, and a buffer that
-# leaves it less than 20 ps of setup at SS is taken out again, since flat timing reads up to 7 ps less setup there.
+# Each capture flop below the floor gets a buffer in front of its D pin, at most two. The slowest of three
+# buffers that leaves the capture's setup at SS above its floor is kept, and none if even the fastest would not.
 proc capture_hold_slack {pin} {
   set paths [find_timing_paths -to $pin -path_delay min -corner fast -group_path_count 1]
   return [get_property [lindex $paths 0] slack]
@@ -145,24 +183,106 @@ foreach pin_name [lsort [dict keys $captures]] {
   for {set round 0} {$round < 2} {incr round} {
     set before_hold [capture_hold_slack [get_pins $pin_name]]
     if {$before_hold >= $hold_floor} break
-    set buffer [insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins [get_pins $pin_name] \
-                  -buffer_name eco_hold -net_name eco_hold]
-    if {[catch {$buffer getName} buffer_name]} {
-      set buffer_name [get_full_name $buffer]
-    }
-    set hold [capture_hold_slack [get_pins $pin_name]]
-    set setup [capture_setup_slack [get_pins $pin_name]]
-    if {$setup < 20.0} {
+    set kept ""
+    foreach cell {BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_SL} {
+      set buffer [insert_buffer -buffer_cell $cell -load_pins [get_pins $pin_name] \
+                    -buffer_name eco_hold -net_name eco_hold]
+      if {[catch {$buffer getName} buffer_name]} {
+        set buffer_name [get_full_name $buffer]
+      }
+      set hold [capture_hold_slack [get_pins $pin_name]]
+      set setup [capture_setup_slack [get_pins $pin_name]]
+      if {$setup >= $capture_setup_floor} {
+        set kept $cell
+        break
+      }
       remove_buffers $buffer_name
       lappend trimmed_nets [get_full_name [get_nets -of_objects [get_pins $pin_name]]]
-      puts [format "eco: %s kept at hold %.1f ps, a buffer would leave setup %.1f ps" $pin_name $before_hold $setup]
+    }
+    if {$kept eq ""} {
+      puts [format "eco: %s kept at hold %.1f ps, the fastest buffer would leave setup %.1f ps" $pin_name $before_hold $setup]
       break
     }
     incr inserted
-    puts [format "eco: %s hold %.1f -> %.1f ps, setup %.1f ps" $pin_name $before_hold $hold $setup]
+    puts [format "eco: %s hold %.1f -> %.1f ps, setup %.1f ps with %s" $pin_name $before_hold $hold $setup $kept]
   }
 }
 puts "eco: $inserted hold buffers put in front of [dict size $captures] issue and fuse captures"
+
+# Strengthen the top's cells on the paths of partition pins near their budget
+# Top timing alone does not see the partition budgets, and a weak cell on a long wire can take the top's part of a
+# pin over its budget at SS. Flat timing of this layout names every pin within 10 ps of its budget. Each top cell on
+# the worst path through such a pin, hold buffers left alone, takes the equivalent cell of its own threshold voltage
+# that gives the path the most setup slack at SS, until the top's part is 8 ps under the budget. A swap that leaves
+# the path's capture less than 10 ps of hold at FF is undone.
+proc through_slack {pin delay corner} {
+  set paths [find_timing_paths -through $pin -path_delay $delay -corner $corner -group_path_count 1]
+  if {[llength $paths] == 0} {
+    return 1e9
+  }
+  return [get_property [lindex $paths 0] slack]
+}
+
+set near_budget {}
+set channel [open $::env(ECO_FLAT_DIR)/func_SS.log]
+foreach line [split [read $channel] \n] {
+  if {[regexp {^flat func SS: near budget (\S+) (\S+) (\S+)$} $line -> pin_name used budget]} {
+    lappend near_budget $pin_name [expr {$used - ($budget - 8.0)}]
+  }
+}
+close $channel
+
+set dont_use_patterns $::env(DONT_USE_CELLS)
+set strengthened 0
+foreach {pin_name needed} $near_budget {
+  set pin [get_pins $pin_name]
+  set start_slack [through_slack $pin max slow]
+  set paths [find_timing_paths -through $pin -path_delay max -corner slow -group_path_count 1]
+  set drivers {}
+  foreach point [get_property [lindex $paths 0] points] {
+    set point_pin [get_property $point pin]
+    if {[get_property $point_pin direction] ne "output" || [get_property $point_pin is_port]} continue
+    set inst [$block findInst [get_full_name [get_cells -of_objects $point_pin]]]
+    if {$inst eq "NULL" || [string match hold* [$inst getName]]} continue
+    if {[[$inst getMaster] isBlock] || [[$inst getMaster] isSequential]} continue
+    lappend drivers $inst
+  }
+  puts [format "eco: %s needs %.1f ps, %d top cells on its worst path" $pin_name $needed [llength $drivers]]
+  foreach inst $drivers {
+    if {[through_slack $pin max slow] - $start_slack >= $needed} break
+    set master [$inst getMaster]
+    set threshold [string index [$master getName] end]
+    set best_master $master
+    set best_slack [through_slack $pin max slow]
+    set before_slack $best_slack
+    foreach lib_cell [sta::find_equiv_cells [lindex [get_lib_cells */[$master getName]] 0]] {
+      set name [get_name $lib_cell]
+      set skip [expr {[string index $name end] ne $threshold}]
+      foreach pattern $dont_use_patterns {
+        if {[string match $pattern $name]} {
+          set skip 1
+        }
+      }
+      set candidate [[ord::get_db] findMaster $name]
+      if {$skip || $candidate eq "NULL" || $candidate eq $master} continue
+      $inst swapMaster $candidate
+      set slack [through_slack $pin max slow]
+      if {$slack > $best_slack && [through_slack $pin min fast] >= 10.0} {
+        set best_slack $slack
+        set best_master $candidate
+      }
+    }
+    $inst swapMaster $best_master
+    if {$best_master ne $master && $best_slack >= $before_slack + 1.0} {
+      incr strengthened
+      puts [format "eco: %s: %s -> %s, setup %.1f -> %.1f ps" [$inst getName] [$master getName] [$best_master getName] \
+              $before_slack $best_slack]
+    } else {
+      $inst swapMaster $master
+    }
+  }
+}
+puts "eco: $strengthened cells strengthened on the paths of [expr {[llength $near_budget] / 2}] partition pins near their budget"
 
 detailed_placement
 check_placement -verbose

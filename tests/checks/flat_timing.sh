@@ -10,7 +10,7 @@ rm -f "$out"/*.log
 # Start one session per mode and corner
 pids=()
 runs=()
-for mode in func shift; do
+for mode in ${FLAT_MODES:-func shift}; do
     for corner in SS FF; do
         if [ "$corner" = SS ]; then
             libs=$FLAT_SS_LIBS top_spef=$FLAT_TOP_SPEF_SS channel_spef=$FLAT_CHANNEL_SPEF_SS
