@@ -71,6 +71,9 @@ if {$mode eq "shift"} {
   set_output_delay {*}$outside -min 0 $scan_outputs
   set_output_delay {*}$outside -max $port_budget $band_outputs
   set_output_delay {*}$outside -min 0 $band_outputs
+
+  # scan_en too passes the band from a top pin without a register
+  set_input_delay {*}$outside -max $through_budget [get_ports scan_en]
 } else {
   # Shift mode gives every input a minimum delay of 0, and the flow repairs both modes at once, so it takes that minimum
   if {$mode eq "flow"} {
