@@ -53,11 +53,11 @@ set local_late [get_property $reference_pin arrival_max_rise]
 set hold_offset [expr {$flat_early - $local_early}]
 set setup_offset [expr {$local_late - $flat_late}]
 
-# Keep the flat margins of +5 ps hold and +10 ps setup with 1 ps and 2 ps to spare
-# The floors are judged on the base run's extraction, and flat timing after the ECO read the captures up to 1 ps
-# less hold and 2.5 ps less setup than they foresaw.
-set hold_floor [expr {6.0 - $hold_offset}]
-set capture_setup_floor [expr {12.0 - $setup_offset}]
+# Keep the flat margins of +5 ps hold and +10 ps setup with 1.5 ps and 6 ps to spare
+# The floors are judged on the base run's extraction before the buffers are placed and routed, and flat timing after
+# the ECO read the captures up to 1 ps less hold and 5 ps less setup than they foresaw.
+set hold_floor [expr {6.5 - $hold_offset}]
+set capture_setup_floor [expr {16.0 - $setup_offset}]
 puts [format "eco: reference %s, early %.1f ps at FF and late %.1f ps at SS, flat %.1f and %.1f ps" \
         [get_full_name $reference_pin] $local_early $local_late $flat_early $flat_late]
 puts [format "eco: hold floor %.1f ps, capture setup floor %.1f ps" $hold_floor $capture_setup_floor]
@@ -157,8 +157,7 @@ foreach port [get_ports {cmd_valid* cmd_sid*}] {
 puts "eco: $removed hold buffers removed and $resized made smaller on the issue inputs"
 
 # Delay the issue and fuse captures under the floor
-# Each capture flop below the floor gets a buffer in front of its D pin, at most two. The slowest of three
-# buffers that leaves the capture's setup at SS above its floor is kept, and none if even the fastest would not.
+# Each capture flop below the floor gets up to two rounds of the search below.
 proc capture_hold_slack {pin} {
   set paths [find_timing_paths -to $pin -path_delay min -corner fast -group_path_count 1]
   return [get_property [lindex $paths 0] slack]
@@ -178,36 +177,103 @@ foreach port [get_ports {cmd_valid* cmd_sid* fuse_*}] {
   }
 }
 
+# Find the driver that serves a capture's D pin alone, if it is a top logic cell
+proc own_driver {pin_name} {
+  set net [get_nets -of_objects [get_pins $pin_name]]
+  set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
+  set drivers [get_pins -quiet -of_objects $net -filter "direction == output"]
+  if {[llength $loads] != 1 || [llength $drivers] != 1} {
+    return NULL
+  }
+  set inst [[ord::get_db_block] findInst [get_full_name [get_cells -of_objects $drivers]]]
+  if {$inst eq "NULL" || [[$inst getMaster] isBlock] || [[$inst getMaster] isSequential]} {
+    return NULL
+  }
+  return $inst
+}
+
+# Masters of the driver's size in each threshold voltage
+proc threshold_masters {inst} {
+  set name [[$inst getMaster] getName]
+  set stem [string range $name 0 [string last _ $name]]
+  set masters {}
+  foreach threshold {R L SL} {
+    set master [[ord::get_db] findMaster $stem$threshold]
+    if {$master ne "NULL"} {
+      lappend masters $master
+    }
+  }
+  return $masters
+}
+
+# Search the buffer and the driver's threshold voltage together
+# A buffer adds about 7 to 12 ps of hold at FF for 12 to 20 ps of setup at SS, too coarse for a capture whose window
+# is narrow. A faster driver ahead of the buffer gives part of the setup back, so each choice of buffer, none
+# included, is tried with the driver in each threshold voltage. The choice that meets both floors with the most hold
+# is kept, and where none meets both, the one whose worse shortfall is smallest, the unchanged capture included.
 set inserted 0
+set swapped 0
 foreach pin_name [lsort [dict keys $captures]] {
   for {set round 0} {$round < 2} {incr round} {
     set before_hold [capture_hold_slack [get_pins $pin_name]]
+    set before_setup [capture_setup_slack [get_pins $pin_name]]
     if {$before_hold >= $hold_floor} break
-    set kept ""
-    foreach cell {BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_SL} {
-      set buffer [insert_buffer -buffer_cell $cell -load_pins [get_pins $pin_name] \
-                    -buffer_name eco_hold -net_name eco_hold]
-      if {[catch {$buffer getName} buffer_name]} {
-        set buffer_name [get_full_name $buffer]
+    set driver [own_driver $pin_name]
+    set driver_masters [expr {$driver eq "NULL" ? {NULL} : [threshold_masters $driver]}]
+    set original [expr {$driver eq "NULL" ? "NULL" : [$driver getMaster]}]
+    set best [list [expr {min($before_hold - $hold_floor, $before_setup - $capture_setup_floor)}] 0 "" $original $before_hold $before_setup]
+    foreach master $driver_masters {
+      if {$master ne "NULL"} {
+        $driver swapMaster $master
       }
-      set hold [capture_hold_slack [get_pins $pin_name]]
-      set setup [capture_setup_slack [get_pins $pin_name]]
-      if {$setup >= $capture_setup_floor} {
-        set kept $cell
-        break
+      foreach cell {"" BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_SL} {
+        if {$cell ne ""} {
+          set buffer [insert_buffer -buffer_cell $cell -load_pins [get_pins $pin_name] \
+                        -buffer_name eco_hold -net_name eco_hold]
+          if {[catch {$buffer getName} buffer_name]} {
+            set buffer_name [get_full_name $buffer]
+          }
+        }
+        set hold [capture_hold_slack [get_pins $pin_name]]
+        set setup [capture_setup_slack [get_pins $pin_name]]
+        set shortfall [expr {min($hold - $hold_floor, $setup - $capture_setup_floor)}]
+        set meets [expr {$shortfall >= 0}]
+        lassign $best best_shortfall best_meets - - best_hold
+        if {($meets && (!$best_meets || $hold > $best_hold)) || (!$meets && !$best_meets && $shortfall > $best_shortfall)} {
+          set best [list $shortfall $meets $cell $master $hold $setup]
+        }
+        if {$cell ne ""} {
+          remove_buffers $buffer_name
+          lappend trimmed_nets [get_full_name [get_nets -of_objects [get_pins $pin_name]]]
+        }
       }
-      remove_buffers $buffer_name
-      lappend trimmed_nets [get_full_name [get_nets -of_objects [get_pins $pin_name]]]
     }
-    if {$kept eq ""} {
-      puts [format "eco: %s kept at hold %.1f ps, the fastest buffer would leave setup %.1f ps" $pin_name $before_hold $setup]
+    if {$driver ne "NULL"} {
+      $driver swapMaster $original
+    }
+
+    # Apply the best choice
+    lassign $best shortfall meets cell master hold setup
+    if {$cell eq "" && $master eq $original} {
+      puts [format "eco: %s kept at hold %.1f ps and setup %.1f ps, no buffer or driver does better" $pin_name $before_hold $before_setup]
       break
     }
-    incr inserted
-    puts [format "eco: %s hold %.1f -> %.1f ps, setup %.1f ps with %s" $pin_name $before_hold $hold $setup $kept]
+    if {$master ne $original} {
+      $driver swapMaster $master
+      incr swapped
+    }
+    set text "driver [expr {$master eq "NULL" ? "-" : [$master getName]}]"
+    if {$cell ne ""} {
+      insert_buffer -buffer_cell $cell -load_pins [get_pins $pin_name] -buffer_name eco_hold -net_name eco_hold
+      incr inserted
+      set text "$text, buffer $cell"
+    }
+    puts [format "eco: %s hold %.1f -> %.1f ps, setup %.1f -> %.1f ps with %s%s" $pin_name $before_hold $hold \
+            $before_setup $setup $text [expr {$meets ? "" : ", short of a floor"}]]
+    if {$cell eq ""} break
   }
 }
-puts "eco: $inserted hold buffers put in front of [dict size $captures] issue and fuse captures"
+puts "eco: $inserted hold buffers put in front of [dict size $captures] issue and fuse captures, $swapped drivers swapped"
 
 # Strengthen the top's cells on the paths of partition pins near their budget
 # Top timing alone does not see the partition budgets, and a weak cell on a long wire can take the top's part of a
