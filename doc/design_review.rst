@@ -8,7 +8,7 @@ R1 to R4 were found in a second reading of the corrected plan.
 H1 to H5 were found in a review of the refusal hold-off of release 1.1, made on its specification before its RTL was written.
 G1 to G9 were found in a review of the clock gating of release 1.2, made on the plan's section "Power" before the layout was built, and G10 in the simulator's four-state bench runs after it.
 Each row gives the fix now in the plan or in "Sajama-RDP interface", and the test or run that covers it.
-The status of O1 to H5 is that of the runs at RTL freeze and of release 1.1, and that of G1 to G10 comes from the clean run of release 1.2 (``runs/make_signoff_6.rst``).
+The status of O1 to H5 is that of the runs at RTL freeze and of release 1.1, that of G1 and G4 to G10 comes from the clean run of release 1.2 (``runs/make_signoff_6.rst``), and that of G2 and G3 from the clean run of release 1.3 (``runs/make_signoff_12.rst``), whose ``shift`` constraints time the gated registers.
 
 Bench runs named ``test=...`` are runs of the top-level testbench.
 The Murphi message model is ``model/rob_message.m`` and the cycle model is ``model/rob_cycle.m``, and both run with ``make model``.
@@ -197,13 +197,13 @@ Checks named in lower case (``gatesim``, ``power``, ``ir``, ``electrical``, ``pl
      - medium
      - Registers that capture from partition pins or drive them are not gated (the record capture and the repair-map stations stay on the free clock), and the top's gated registers take their enables from top registers.
      - flat timing at func SS and FF, sign-off ``slack`` of the top
-     - passed (sign-off ``slack`` of the top and flat timing in ``make_signoff_8``, every interface with at least +15.9 ps of setup at SS and +5.7 ps of hold at FF, after the top ECO's hold floor on the issue and fuse captures)
+     - passed (sign-off ``slack`` of the top and flat timing in ``make_signoff_12``, every interface with at least +13.0 ps of setup at SS and +8.0 ps of hold at FF, after the top ECO's floors on the issue and fuse captures)
    * - G3
      - A gated register clocked one gate delay after its neighbours loses setup on the paths out of it and hold on the paths into it.
      - medium
      - The tree builder balances the gated branches: on the first gated layout the gated registers of a partition arrive at 293.7 ps and the others at 294.0 ps at SS. The gated registers take their data straight from registers, so hold repair needs more buffers, which the partition's repair is allowed.
      - sign-off ``slack`` of each level, power of the hold buffers in the breakdown
-     - passed (``slack`` of both levels in ``make_signoff_8``; partition hold in ``shift`` +5.5 ps after the scan-input ECO)
+     - passed (``slack`` of both levels in ``make_signoff_12``, the gated registers timed in ``shift``; partition hold +7.4 ps in ``shift`` after the scan-input ECO)
    * - G4
      - The plan gave only the gross register power of the gated groups. A gate loads the tree with 2.19 fF, four flop clock pins, and the hold buffers that the gated data paths need are not counted, so the 15% goal is not shown to be reachable.
      - medium

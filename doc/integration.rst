@@ -6,21 +6,25 @@ It takes read bursts from the TSV port on its north edge, repairs, checks and re
 It is built in ASAP7 for a core clock of 1.2 GHz, as four hardened channel partitions (``rdp_channel``, instances ``u_channel_0`` to ``u_channel_3``) above a band of top logic.
 Its ports, registers and behaviour are specified in "Sajama-RDP interface", and this note gives what you need to place it on the base die.
 
-Release 1.2
+Release 1.3
 -----------
 
-Release 1.2 has the function and registers of release 1.1 and spends less power on the same workload.
-It is built from RTL at both levels, with the release 1.1 hold-off in the RTL.
+Release 1.3 repairs three reset faults of release 1.2 at the block's ports and times every gated register in ``shift``.
+Its outline, pins, pin order, power grid, bumps and clock gates are those of release 1.2, and both levels are built again from RTL.
 
-- Registers that load rarely are clocked through integrated clock gates: 528 gates in each partition and 92 in the top, each enabled by exactly its registers' old load condition. The measured power of both releases on the workload is given in "Sajama-RDP", section "Release 1.2" (estimates on the abstract SRAM models).
-- Every gate's test enable is ``scan_en``, so every gated flop shifts in scan, and in capture the gates follow their functional enables. The 64 flops of the hold-off counts, which release 1.1 left off the chains, are on the top's chains now. Scan ports, chain count and chain clocks are unchanged, and the chain lengths are those that ``make check-scan`` traces.
-- Both levels end in a scripted ECO on the routed layout. The partition's scan inputs under 8 ps of hold in ``shift`` have a delay cell as port buffer, and the top's issue and fuse capture flops keep 26 ps of hold at FF in the top's own timing, so that flat timing keeps +5 ps of hold at FF on every interface. The top is placed and routed against the views of the partition's layout before its ECO, and signed off against the views after it, which differ only in the arcs of three scan inputs.
-- The outline, pins, pin order, power grid, bumps and port budgets are those of release 1.1. Both levels' netlists, parasitics, GDS and timing views are new, and the partition's views carry its gated clock tree.
-- The registers behind the top's seven gates whose enables come from the APB handshake also keep their load condition, so a four-state simulation of the RTL or the netlists behaves as with release 1.1 in the first cycles after a core reset, while the APB reset is still on its way.
-- ``ID`` still reads 0x5244_5002, and firmware sees no change.
+- Every ``phy_*`` data and metadata output is zero in every cycle in which its ``phy_valid`` is low, also after a core reset reaches the output stage. In release 1.2 the release under way when ``phy_valid`` fell stayed on ``phy_data``, ``phy_poison``, ``phy_severity`` and ``phy_parity_error`` for up to three cycles.
+- A read of ``RESET_STATUS`` that shows ``CORE_IN_RESET`` also shows ``CORE_RESET``. In release 1.2 the first such read could return 0x2.
+- The APB slave completes no access while its APB reset holds it, and an access held through the reset completes after it. In release 1.2 accesses to ``ID``, ``RESET_STATUS`` and unmapped addresses completed during the APB reset.
+- The ``shift`` constraints hold the scan flops' own scan enables at 1 and leave the clock gates' test enables free, so the handed-off ``LEVEL_shift.sdc`` files time the gated registers and the paths from ``scan_en`` to the gates. A partition's ``scan_en`` has the budget of its ``scan_in`` pins in ``shift``, the top pin's 4 ns plus 1 ns of band.
+- Both levels end in a scripted ECO on the routed layout. The partition's scan inputs under 8 ps of hold in ``shift`` have a delay cell as port buffer, and those under 20 ps of setup an LVT port buffer. The top's issue and fuse capture flops are buffered for hold against floors taken from flat timing of the layout, and the top's cells on the paths of partition pins near their budget are strengthened. The top is placed and routed against the views of the partition's layout before its ECO, and signed off against the views after it, which differ only in the arcs of four scan inputs.
+- ``ID`` still reads 0x5244_5002.
+
+Release 1.2 took power off release 1.1 with integrated clock gates (528 in each partition and 92 in the top), each enabled by exactly its registers' old load condition. Every gate's test enable is ``scan_en``, so every gated flop shifts in scan, and the 64 flops of the hold-off counts are on the top's chains.
+The registers behind the top's seven gates whose enables come from the APB handshake also keep their load condition, so a four-state simulation behaves as with release 1.1 in the first cycles after a core reset.
+The measured power is given in "Sajama-RDP" (estimates on the abstract SRAM models).
 
 Release 1.1 differed from release 1.0 only in the top's register file: after a refused issue, ``cmd_ready`` of that pseudo-channel stays low for 256 cycles ("Sajama-RDP interface", section "Refusal hold-off"), ``PC_STATUS[31:24]`` shows that hold-off, and firmware must not write ``SID_LATENCY`` during a hold-off.
-The history of both earlier releases is in "Sajama-RDP releases".
+The history of the earlier releases is in "Sajama-RDP releases".
 
 Deliverables
 ------------

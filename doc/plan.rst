@@ -239,7 +239,7 @@ A pin driven by a top flop in the band gets that flop's clock-to-output and wire
      - 0 ps
      - the top pin's 333 ps and up to 320 um of band to the west edge
 
-In ``shift``, every port of both levels has 40% of the 10 ns period, except that a partition's ``tsv_lane``, ``scan_in`` and ``scan_out`` have the top pin's 4 ns plus 1 ns of band.
+In ``shift``, every port of both levels has 40% of the 10 ns period, except that a partition's ``tsv_lane``, ``scan_in``, ``scan_en`` and ``scan_out`` have the top pin's 4 ns plus 1 ns of band.
 
 Budget sums
 ~~~~~~~~~~~
@@ -534,8 +534,10 @@ With the aim of release 1.1, 25 ps before the output stage, flat setup missed by
 The aim of release 1.1 then put the gated top's capture flops 42.9 ps before the mean of its port registers at SS, over sign-off's 41.65 ps port-skew window, so release 1.2 aims them 15 ps before the output-stage mean, inside the window and with the top's own hold on the ``cmd_*`` inputs kept.
 The tree step buffers these inputs for hold on placement estimates, and routing adds delay of its own, so the top's ECO removes hold buffers next to the ports, or makes the last one smaller, while each input keeps a floor of hold at FF in the top's own timing.
 At FF the flat reference, a partition's TSV capture flop, is derated early through the top's trunk and the partition's tree and the capture flop late through the top's tree, and OpenSTA gives no reconvergence credit against a reference pin, so flat timing reads each issue and fuse capture 16 to 20 ps less hold than the top's own timing does (``runs/margins_1_2.rst``).
-The floor is therefore 26 ps: the +5 ps margin, 20 ps for the largest difference and 1 ps for the extraction of the rerouted nets.
-A capture flop still under it gets a buffer in front of its D pin, at most two, unless that leaves it under 20 ps of setup at SS in the top's timing, which flat timing reads up to 7 ps lower.
+The difference depends on the layout, because the ECO's own reference is a top register chosen before the parasitics are read, and a fixed floor set on one layout refused every buffer on channel 2 of the next (``runs/make_signoff_10.rst``).
+Flat timing of the base layout in ``func`` therefore runs before the ECO, and the ECO turns the flat margins into its own floors from the gap between the two references: the early arrival at FF for hold and the late arrival at SS for setup.
+It keeps 1.5 ps of hold and 6 ps of setup over the flat margins, because flat timing after the ECO read up to 1 ps less hold and 5 ps less setup than the base extraction foresaw, and on the layouts of ``make_signoff_10`` to ``make_signoff_12`` that gave a hold floor of 26.5 ps and a setup floor of 9.5 ps in the top's own timing.
+A buffer adds 7 to 12 ps of hold at FF for 12 to 20 ps of setup at SS, too coarse for a capture window of about 26 ps, so a capture flop under the hold floor tries each of three buffers, or none, with its own driver in each threshold voltage, and keeps the choice that meets both floors with the most hold, up to two rounds.
 The floor acts per capture flop because the flops with the least flat hold (channels 0, 2 and 3, from +1.3 ps) had 40 to 60 ps of flat setup, while those with the least flat setup (channel 1, +19.4 ps) had 10 ps of flat hold, so a floor on the inputs alone traded one against the other in top runs 9 to 11.
 The eight capture flops of each channel port hang on a buffer of their own, placed at their middle and fed from the tree node within 60 um that, with the best of nine buffer sizes, brings them closest to that aim, as timed after the tree is built.
 The nodes' arrivals lie up to 20 ps apart, so the node and the size are chosen together, and nodes behind a clock gate are never taps.
@@ -919,7 +921,7 @@ Sign-off ``power`` gives 40.0 mW for a partition (goal 41.0 mW) and 175.5 mW for
 The gated slot arrays fell from 3.27 mW to about 0.5 mW, their gates' enables being high in 0.35% to 3.7% of the time, and the error-log words from 2.28 mW to 0.04 mW.
 The partition's clock network grew by 0.43 mW, because the tree is about 45 ps longer where it balances the gates, while the top's fell by 0.50 mW with the error log's words off the free clock.
 The top's registers spend 0.29 mW more than in ``make_signoff_5``, where 105 of them had no hold multiplexer (see the gating rules above), and its hold buffers 0.26 mW more, because the ECO kept 18 ps of hold on the issue inputs.
-The ECOs of ``make_signoff_8``, with the floor of 26 ps and 25 more buffers on the issue and fuse captures, left sign-off ``power`` at the same 40.0 mW and 175.5 mW, and the breakdown above was not measured again.
+The ECOs of ``make_signoff_8``, with the floor of 26 ps and 25 more buffers on the issue and fuse captures, left sign-off ``power`` at the same 40.0 mW and 175.5 mW, and the breakdown above was not measured again for later runs, whose totals the README gives.
 
 Lane-map load
 -------------

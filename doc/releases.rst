@@ -6,6 +6,69 @@ Each release is rebuilt from its own commit: check it out into a clean folder an
 Release 1.0 is commit ``f0e1417``, and ``make signoff`` there builds and signs off both levels.
 Release 1.1 is commit ``18bd767`` (``ab0a28d`` only names it in the README), and ``make signoff`` there builds release 1.0 from RTL and then the 1.1 hold-off as a functional ECO on the routed top (``make holdoff-eco``), with its own sign-off configuration ``rdp_top-eco``.
 Release 1.2 folds the 1.1 change into the RTL, so that its main line builds everything from RTL, and the ECO stage and its patches remain in the commits of 1.1.
+Release 1.2 is commit ``62a17a6`` (design commit ``0ac9f54``), and ``make signoff`` there builds and signs off both levels from RTL.
+
+Release 1.2
+-----------
+
+Release 1.2 is a power recovery with the function and registers of release 1.1 and its outline, pins, power grid and port budgets.
+Registers that load rarely are clocked through integrated clock gates (528 in each partition, 92 in the top), each enabled by exactly its registers' old load condition, which ``make check-gating`` proves against the ungated RTL of release 1.1.
+
+One clean ``make signoff`` on the design commit ``0ac9f54`` gave ``SIGNOFF PASS`` for ``rdp_channel`` (28 checks) and ``rdp_top`` (29 checks), and every own check passed except the partition's utilization, which stood in ``signoff/pending`` (``runs/make_signoff_8.rst``).
+Both levels ended in a scripted ECO on the routed layout, which closed the last hold margins (``runs/margins_1_2.rst``), and ``make handoff`` passed its check of the views at SS, TT and FF.
+``signoff run --release`` then gave ``SIGNOFF PASS`` for ``rdp_channel`` (29 checks) and ``rdp_top`` (30 checks) on that run's databases (``runs/release_5.rst``), and ``make_signoff_9`` on commit ``671103e`` rebuilt the same figures on a replaced machine (``runs/make_signoff_9.rst``).
+Its shift sign-off held the ``scan_en`` port at 1, which stops the clock at every clock gate in the timer, so its ``shift`` figures cover only the ungated registers.
+The three reset faults that release 1.3 repairs (``phy_*`` metadata and data left on the pins after a core reset, ``RESET_STATUS`` reading 0x2, and APB accesses completed in APB reset) are present in 1.2 and in the earlier releases.
+Figures that rest on the abstract SRAM models are estimates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 18 30 22
+
+   * - Target
+     - Limit
+     - Measured
+     - Run
+   * - Power on the workload
+     - partition at most 41.0 mW, whole block at most 181.0 mW
+     - 40.0 mW (44.0 mW in 1.1), 175.5 mW (195.6 mW in 1.1), estimates
+     - sign-off ``power``
+   * - Setup at SS 0.63 V 100 C, 5% OCV, 25 ps uncertainty
+     - slack >= 0, margin +10 ps
+     - partition +17.4 ps, top +31.7 ps
+     - sign-off of each level
+   * - Hold at SS and FF
+     - slack >= 0, margin +5 ps
+     - partition +5.5 ps (``shift``, FF, ungated registers only; +16.7 ps in ``func``), top +8.9 ps
+     - sign-off of each level
+   * - Flat setup and hold per interface
+     - slack >= 0, margins +10 ps and +5 ps
+     - every interface met in both modes at SS and FF, with every partition budget; worst setup +15.9 ps (``cmd_*``), worst hold +5.7 ps (scan)
+     - ``make flat-timing``
+   * - Static IR drop per rail
+     - 0.5% partition, 2.5% top
+     - 0.34%, 1.21%
+     - sign-off ``ir``
+   * - Four-state function
+     - every bench test passes
+     - 13 of 13 tests of the top-level testbench on the RTL
+     - ``make check-bench``
+   * - SLVT share, latency, throughput
+     - at most 32%; 8 cycles; at least 307 GB/s
+     - 5.5%; 8 cycles; 307.2 GB/s
+     - ``make check-targets``, sign-off ``bench``
+   * - Partition utilization
+     - 52%
+     - 50.3% (pending)
+     - ``make check-targets``
+   * - Mutants caught, all and control draws
+     - at least 85% and 70%
+     - partition 96.7% and 100%, top 96.7% and 85%
+     - sign-off ``mutants``
+   * - Hand-off views
+     - within 3.0 ps of the layout's timing
+     - worst 0.72 ps at SS, 0.48 ps at TT, 0.41 ps at FF
+     - ``make handoff``
 
 Release 1.1
 -----------
