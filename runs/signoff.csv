@@ -1,35 +1,35 @@
 name,figure,value
-rdp_channel,bench_cycles,5377
+rdp_channel,bench_cycles,5365
 rdp_channel,bench_latency_cycles,8
 rdp_channel,bench_read_gbps,307.2
-rdp_channel,cell_area_um2,3910.76
+rdp_channel,cell_area_um2,3920.18
 rdp_channel,core_area_um2,11594
 rdp_channel,die_area_um2,11833.4
 rdp_channel,excepted_endpoints,0
 rdp_channel,exceptions,2
-rdp_channel,hold_slack_ns,0.005482
+rdp_channel,hold_slack_ns,0.007391
 rdp_channel,period_ns,0.833
-rdp_channel,power_mw,39.9829
-rdp_channel,setup_slack_ns,0.01738
-rdp_channel,synth_cells,18007
-rdp_channel,timed_endpoints,27040
-rdp_channel,wire_length_um,184615
-rdp_top,bench_cycles,5377
+rdp_channel,power_mw,39.8892
+rdp_channel,setup_slack_ns,0.01401
+rdp_channel,synth_cells,18021
+rdp_channel,timed_endpoints,27568
+rdp_channel,wire_length_um,185266
+rdp_top,bench_cycles,5365
 rdp_top,bench_latency_cycles,8
 rdp_top,bench_read_gbps,307.2
-rdp_top,cell_area_um2,4082.71
+rdp_top,cell_area_um2,4226.57
 rdp_top,core_area_um2,65395.7
 rdp_top,die_area_um2,66618.8
-rdp_top,excepted_endpoints,1148
+rdp_top,excepted_endpoints,1210
 rdp_top,exceptions,10
-rdp_top,hold_slack_ns,0.008888
+rdp_top,hold_slack_ns,0.008748
 rdp_top,max_delays_ns,10.833
 rdp_top,period_ns,0.833
-rdp_top,power_mw,175.446
-rdp_top,setup_slack_ns,0.031673
-rdp_top,synth_cells,14455
-rdp_top,timed_endpoints,32970
-rdp_top,wire_length_um,338549
+rdp_top,power_mw,174.839
+rdp_top,setup_slack_ns,0.030459
+rdp_top,synth_cells,14430
+rdp_top,timed_endpoints,33066
+rdp_top,wire_length_um,339484
 rdp_top-eco,bench_cycles,5377
 rdp_top-eco,bench_latency_cycles,8
 rdp_top-eco,bench_read_gbps,307.2
