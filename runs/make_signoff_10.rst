@@ -17,7 +17,7 @@ Both levels gave ``SIGNOFF PASS``, but the partition's setup and the top's hold 
         Error: flat_timing.tcl, 275 invalid command name "get_cells"
     flat timing: FAIL, func FF cmd-in misses hold by 4.38 ps
     flat timing: FAIL, func SS phy uses 405.3 ps of the partition budget of 400.0 ps
-    equiv rdp_channel: FAIL (exit 1), see .../build/equiv/gating_rdp_channel/eqcheck.log
+    equiv rdp_channel: FAIL (exit 1), see ... (the proof's log under build/equiv/gating_rdp_channel)
     shift timing: PASS, the scan inputs of all 5882 scan flops have setup and hold checks
     shift timing: PASS, the scan inputs of all 5685 scan flops have setup and hold checks
     bench: PASS, 16 tests
