@@ -217,14 +217,14 @@ GATING_RTL := $(GATING_DIR)/reference/rtl
 GATING_CHANNEL_NETLIST ?= build/synth/rdp_channel/synth.v
 GATING_TOP_NETLIST ?= build/synth/rdp_top/synth.v
 
-# The reset repairs of commit 2dd9e6c change function, so the reference takes them too, from the repository's history.
-GATING_REPAIRS := 2dd9e6c
+# The reset repairs of commits 2dd9e6c and 3c59836 change function, so the reference takes them too, from the repository's history.
+GATING_REPAIRS := 2dd9e6c 3c59836
 
 $(GATING_RTL)/.taken: tests/checks.mk
 	rm -rf $(GATING_DIR)/reference
 	mkdir -p $(GATING_DIR)/reference
 	git archive $(GATING_REFERENCE) rtl | tar -x -C $(GATING_DIR)/reference
-	git diff $(GATING_REPAIRS)~1 $(GATING_REPAIRS) -- rtl | patch -d $(GATING_DIR)/reference -p1
+	for commit in $(GATING_REPAIRS); do git diff $$commit~1 $$commit -- rtl | patch -d $(GATING_DIR)/reference -p1 || exit 1; done
 	touch $@
 
 check-gating: $(GATING_RTL)/.taken build/lib/fakeregfile_64x64.lib build/lib/fakeram_256x64.lib $(SS_LIBS)
