@@ -271,7 +271,7 @@ check-test-enables-bad:
 
 # Every test of the top-level testbench in the four-state simulator
 # Sign-off runs the bench two-state, where an unknown enable of a clock gate never shows.
-BENCH_TESTS := workload reorder latency repair missing unprogrammed refusal log apb core_reset apb_reset disable saturate phy_reset reset_status apb_reset_access
+BENCH_TESTS := workload reorder latency repair missing unprogrammed refusal log apb core_reset apb_reset disable saturate phy_reset reset_status apb_reset_access apb_reset_write
 BENCH_DIR ?= $(CHECK_DIR)/bench
 BENCH_RTL_ROOT ?= .
 BENCH_THREADS ?= 4
