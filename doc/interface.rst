@@ -651,7 +651,7 @@ Every input is driven by a flop in the top, and every output is driven by a flop
    * - ``busy``
      - out
      - 2
-     - A slot is allocated
+     - A slot is allocated. It falls two cycles before the partition's ``phy_valid`` of the last allocated slot.
    * - ``burst_dropped``
      - out
      - 2
