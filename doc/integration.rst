@@ -242,7 +242,9 @@ The constraints bound each reset pin to one core period and check no hold on it.
 After a core reset, ``cmd_ready`` stays low for a quiet period of 128 cycles and until the map of its pseudo-channel is loaded.
 ``fuse_request`` rises again, so your fuse controller must present all eight maps after every core reset.
 APB accesses to core-side registers during a core reset end with ``apb_pslverr``.
-While an APB reset holds the APB slave, the slave answers no access, and an access held through the reset completes after it ("Sajama-RDP interface", section "Resets").
+While an APB reset holds the APB slave, the slave answers no access.
+An access held through the reset completes after it, unless the slave had already passed it to the core side when the reset arrived.
+Such an access ends with ``apb_pslverr``, and its write has then taken effect once or not at all ("Sajama-RDP interface", section "Resets").
 
 Scan
 ~~~~

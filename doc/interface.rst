@@ -581,8 +581,10 @@ APB accesses to core-side registers meanwhile end with ``apb_pslverr``, and the 
 An APB reset alone resets only the APB slave, ``RESET_STATUS``, ``irq_error`` and the APB side of the handshakes.
 Core-side traffic and registers continue untouched.
 While the APB reset holds the slave, it completes no access.
-An access that the master holds through the reset completes normally after it.
-If the core side had already taken its write, the write takes effect again (a second ``LOG_CTRL`` swap, for example).
+The reset reaches the slave at the second ``apb_clk`` edge after ``apb_rst_n`` falls.
+An access to a core-side register that the slave has passed to the core side by then, which is the case for an access whose setup phase lies in the cycle in which ``apb_rst_n`` falls or earlier, is not passed on again.
+If the master holds such an access through the reset, it ends with ``apb_pslverr`` as soon as the slave leaves reset, with read data 0, and its write has taken effect once or not at all.
+Every other access that the master holds through the reset completes normally after it, with its one effect.
 Whether the write of an access that the master abandons during the reset took effect is not defined.
 An APB reset clears ``CORE_RESET`` unless the core side is still in reset, as the APB side sees it through its synchronizer, when the APB reset ends.
 
