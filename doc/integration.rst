@@ -6,15 +6,20 @@ It takes read bursts from the TSV port on its north edge, repairs, checks and re
 It is built in ASAP7 for a core clock of 1.2 GHz, as four hardened channel partitions (``rdp_channel``, instances ``u_channel_0`` to ``u_channel_3``) above a band of top logic.
 Its ports, registers and behaviour are specified in "Sajama-RDP interface", and this note gives what you need to place it on the base die.
 
-Release 1.3
+Release 1.4
 -----------
 
-Release 1.3 repairs three reset faults of release 1.2 at the block's ports and times every gated register in ``shift``.
-Its outline, pins, pin order, power grid, bumps and clock gates are those of release 1.2, and both levels are built again from RTL.
+Release 1.4 repairs one fault of release 1.3 in the APB slave, and its views replace those of release 1.3.
+An access to a core-side register that the master holds through an APB reset, after the slave had passed it to the core side, ends with ``apb_pslverr`` once the slave leaves reset, and its write has taken effect once or not at all.
+In release 1.3 such an access was passed to the core side a second time, so its write acted twice.
+Its outline, pins, pin order, power grid, bumps, clock gates, constraints and budgets are those of release 1.3, the partition is unchanged, and both levels are built again from RTL.
+
+Release 1.3 repaired three reset faults of release 1.2 at the block's ports and timed every gated register in ``shift``.
+Its outline, pins, pin order, power grid, bumps and clock gates are those of release 1.2.
 
 - Every ``phy_*`` data and metadata output is zero in every cycle in which its ``phy_valid`` is low, also after a core reset reaches the output stage. In release 1.2 the release under way when ``phy_valid`` fell stayed on ``phy_data``, ``phy_poison``, ``phy_severity`` and ``phy_parity_error`` for up to three cycles.
 - A read of ``RESET_STATUS`` that shows ``CORE_IN_RESET`` also shows ``CORE_RESET``. In release 1.2 the first such read could return 0x2.
-- The APB slave completes no access while its APB reset holds it, and an access held through the reset completes after it. In release 1.2 accesses to ``ID``, ``RESET_STATUS`` and unmapped addresses completed during the APB reset.
+- The APB slave completes no access while its APB reset holds it. In release 1.2 accesses to ``ID``, ``RESET_STATUS`` and unmapped addresses completed during the APB reset.
 - The ``shift`` constraints hold the scan flops' own scan enables at 1 and leave the clock gates' test enables free, so the handed-off ``LEVEL_shift.sdc`` files time the gated registers and the paths from ``scan_en`` to the gates. A partition's ``scan_en`` has the budget of its ``scan_in`` pins in ``shift``, the top pin's 4 ns plus 1 ns of band.
 - Both levels end in a scripted ECO on the routed layout. The partition's scan inputs under 8 ps of hold in ``shift`` have a delay cell as port buffer, and those under 20 ps of setup an LVT port buffer. The top's issue and fuse capture flops are buffered for hold against floors taken from flat timing of the layout, and the top's cells on the paths of partition pins near their budget are strengthened. The top is placed and routed against the views of the partition's layout before its ECO, and signed off against the views after it, which differ only in the arcs of four scan inputs.
 - ``ID`` still reads 0x5244_5002.

@@ -7,6 +7,68 @@ Release 1.0 is commit ``f0e1417``, and ``make signoff`` there builds and signs o
 Release 1.1 is commit ``18bd767`` (``ab0a28d`` only names it in the README), and ``make signoff`` there builds release 1.0 from RTL and then the 1.1 hold-off as a functional ECO on the routed top (``make holdoff-eco``), with its own sign-off configuration ``rdp_top-eco``.
 Release 1.2 folds the 1.1 change into the RTL, so that its main line builds everything from RTL, and the ECO stage and its patches remain in the commits of 1.1.
 Release 1.2 is commit ``62a17a6`` (design commit ``0ac9f54``), and ``make signoff`` there builds and signs off both levels from RTL.
+Release 1.3 is commit ``650e884`` (design commit ``4dee55d``), and ``make signoff`` there builds and signs off both levels from RTL, each ending in its scripted ECO on the routed layout.
+
+Release 1.3
+-----------
+
+Release 1.3 repairs three reset faults of release 1.2 at the block's ports and times every gated register in ``shift``, with the outline, pins, power grid, clock gates and port budgets of release 1.2 (a partition's ``scan_en`` took the budget of its ``scan_in`` in ``shift``).
+The partition output register zeroes every ``phy_*`` data and metadata output while its ``phy_valid`` is low, ``RESET_STATUS`` shows ``CORE_RESET`` in every read that shows ``CORE_IN_RESET``, and the APB slave completes no access while its APB reset holds it.
+The ``shift`` constraints hold the scan flops' own enables at 1 instead of the ``scan_en`` port, so that the gated registers are timed in ``shift``.
+
+One clean ``make signoff`` on the design commit ``4dee55d`` gave ``SIGNOFF PASS`` for ``rdp_channel`` (28 checks) and ``rdp_top`` (29 checks) in ``func`` and ``shift`` at every corner, and every own check passed except the partition's utilization, which stood in ``signoff/pending`` (``runs/make_signoff_12.rst``).
+``make handoff`` passed its check of the views (``runs/handoff_1_3.txt``), and ``signoff run --release`` gave ``SIGNOFF PASS`` for ``rdp_channel`` (29 checks) and ``rdp_top`` (30 checks) on that run's databases (``runs/release_6.txt``).
+A core-side write that the master held through an APB reset, after the slave had passed it to the core side, took effect a second time after the reset (a second ``LOG_CTRL`` swap, for example). Release 1.4 repairs this fault, which is present in 1.3 and in the earlier releases.
+Figures that rest on the abstract SRAM models are estimates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 18 30 22
+
+   * - Target
+     - Limit
+     - Measured
+     - Run
+   * - Power on the workload
+     - partition at most 41.0 mW, whole block at most 181.0 mW
+     - 39.9 mW, 174.8 mW, estimates
+     - sign-off ``power``
+   * - Setup at SS 0.63 V 100 C, 5% OCV, 25 ps uncertainty
+     - slack >= 0, margin +10 ps
+     - partition +14.0 ps, top +30.5 ps
+     - sign-off of each level
+   * - Hold at SS and FF, ``func`` and ``shift``, gated registers included
+     - slack >= 0, margin +5 ps
+     - partition +7.4 ps (``shift``, FF), top +8.7 ps
+     - sign-off of each level
+   * - Flat setup and hold per interface
+     - slack >= 0, margins +10 ps and +5 ps
+     - every interface met in both modes at SS and FF, with every partition budget; worst setup +13.0 ps, worst hold +8.0 ps (both ``cmd_*``)
+     - ``make flat-timing``
+   * - Static IR drop per rail
+     - 0.5% partition, 2.5% top
+     - 0.35%, 1.21%
+     - sign-off ``ir``
+   * - Four-state function
+     - every bench test passes
+     - 16 of 16 tests of the top-level testbench on the RTL
+     - ``make check-bench``
+   * - SLVT share
+     - at most 32% of cells
+     - 6.3% partition, 13.8% top, 8.0% whole block
+     - ``make check-targets``
+   * - Partition utilization
+     - 52%
+     - 50.35% (pending)
+     - ``make check-targets``
+   * - Mutants caught, all and control draws
+     - at least 85% and 70%
+     - partition 96.7% and 100%, top 96.7% and 90%
+     - sign-off ``mutants``
+   * - Hand-off views
+     - within 3.0 ps of the layout's timing
+     - worst 0.50 ps at SS, 0.34 ps at TT, 0.42 ps at FF
+     - ``make handoff``
 
 Release 1.2
 -----------
