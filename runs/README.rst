@@ -159,6 +159,16 @@ Area counts standard cells with taps and the eight macros (1,873 um2), over the 
      - 5,837
      - 50.35%
      - 25,588
+   * - Release 1.4, partition unchanged; clean run ``make_signoff_13``, SIGNOFF PASS (sign-off figures, equal to ``make_signoff_12``)
+     - ECO on the routed partition
+     - 86.4 x 134.19
+     - +14.0
+     - 0
+     - +7.4
+     - not measured
+     - 5,837
+     - 50.35%
+     - 25,588
 
 Records of runs that decided something are ``channel_place_1.rst`` and the ones after it.
 
@@ -403,5 +413,14 @@ Overflow is counted at global route and violations after detailed routing, and a
      - 0
      - 4,227
      - 30,627
+   * - Release 1.4, APB slave repair, top built again from RTL, no capture buffer needed; clean run ``make_signoff_13``, SIGNOFF PASS (sign-off figures), flat timing met with every margin
+     - ECO on the routed top, 0 DRC
+     - +38.3
+     - 0
+     - +9.7
+     - not measured
+     - 0
+     - 4,031
+     - 28,442
 
-The records of these runs are ``rdp_top_cts_1.rst``, ``rdp_top_route_1.rst`` and ``rdp_top_route_2.rst``, ``channel_freeze_1.rst`` for the resize of both levels, ``channel_route_3.rst`` for the partition rebuilt in the closure, and ``rdp_top_ir_1.rst`` for the study of the top's drop, ``rdp_top_route_3.rst`` for the budgets, ``make_signoff_1.rst`` to ``make_signoff_4.rst`` for the four clean runs of ``make signoff``, ``release_1.rst`` and ``release_2.rst`` for the release bars, ``holdoff_eco_1.rst`` and ``holdoff_eco_2.rst`` for the functional ECO of release 1.1, ``power_1_2.rst`` for the clock gating and power recovery of release 1.2, with the power breakdown before and after, ``make_signoff_5.rst`` to ``make_signoff_9.rst`` for its clean runs of ``make signoff`` (the last a rebuild on a replaced machine), ``release_3.rst`` to ``release_5.rst`` for their release bars, ``latency_1_2.rst`` for its four-state bench runs, and ``margins_1_2.rst`` for the ECOs that closed its last hold margins, ``make_signoff_10.rst`` to ``make_signoff_12.rst`` for the clean runs of release 1.3, ``signoff_1_3.txt``, ``handoff_1_3.txt`` and ``release_6.txt`` for its sign-off, hand-off and release excerpts. The sign-off figures of ``rdp_top_freeze_1`` are those of the sign-off run (``rdp_top_signoff.txt``).
+The records of these runs are ``rdp_top_cts_1.rst``, ``rdp_top_route_1.rst`` and ``rdp_top_route_2.rst``, ``channel_freeze_1.rst`` for the resize of both levels, ``channel_route_3.rst`` for the partition rebuilt in the closure, and ``rdp_top_ir_1.rst`` for the study of the top's drop, ``rdp_top_route_3.rst`` for the budgets, ``make_signoff_1.rst`` to ``make_signoff_4.rst`` for the four clean runs of ``make signoff``, ``release_1.rst`` and ``release_2.rst`` for the release bars, ``holdoff_eco_1.rst`` and ``holdoff_eco_2.rst`` for the functional ECO of release 1.1, ``power_1_2.rst`` for the clock gating and power recovery of release 1.2, with the power breakdown before and after, ``make_signoff_5.rst`` to ``make_signoff_9.rst`` for its clean runs of ``make signoff`` (the last a rebuild on a replaced machine), ``release_3.rst`` to ``release_5.rst`` for their release bars, ``latency_1_2.rst`` for its four-state bench runs, and ``margins_1_2.rst`` for the ECOs that closed its last hold margins, ``make_signoff_10.rst`` to ``make_signoff_12.rst`` for the clean runs of release 1.3, ``signoff_1_3.txt``, ``handoff_1_3.txt`` and ``release_6.txt`` for its sign-off, hand-off and release excerpts. ``make_signoff_13.rst`` is the clean run of release 1.4, with ``signoff_1_4.txt``, ``handoff_1_4.txt`` and ``release_7.txt`` for its sign-off, hand-off and release excerpts. The sign-off figures of ``rdp_top_freeze_1`` are those of the sign-off run (``rdp_top_signoff.txt``).

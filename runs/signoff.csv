@@ -17,19 +17,19 @@ rdp_channel,wire_length_um,185266
 rdp_top,bench_cycles,5365
 rdp_top,bench_latency_cycles,8
 rdp_top,bench_read_gbps,307.2
-rdp_top,cell_area_um2,4226.57
+rdp_top,cell_area_um2,4031.14
 rdp_top,core_area_um2,65395.7
 rdp_top,die_area_um2,66618.8
-rdp_top,excepted_endpoints,1210
+rdp_top,excepted_endpoints,1212
 rdp_top,exceptions,10
-rdp_top,hold_slack_ns,0.008748
+rdp_top,hold_slack_ns,0.009717
 rdp_top,max_delays_ns,10.833
 rdp_top,period_ns,0.833
-rdp_top,power_mw,174.839
-rdp_top,setup_slack_ns,0.030459
-rdp_top,synth_cells,14430
-rdp_top,timed_endpoints,33066
-rdp_top,wire_length_um,339484
+rdp_top,power_mw,174.534
+rdp_top,setup_slack_ns,0.03825
+rdp_top,synth_cells,14435
+rdp_top,timed_endpoints,33070
+rdp_top,wire_length_um,336514
 rdp_top-eco,bench_cycles,5377
 rdp_top-eco,bench_latency_cycles,8
 rdp_top-eco,bench_read_gbps,307.2
