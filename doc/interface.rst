@@ -460,6 +460,7 @@ The first access after an APB reset can take up to 7, if its setup phase starts 
 These figures hold while four ``core_clk`` periods and the set-up of a synchronizer flop fit into one ``apb_clk`` period, and a slower ``core_clk`` adds wait states.
 An access to a core-side register while the core side is in reset, or one during which the core reset arrives, ends with ``apb_pslverr`` high, and a read returns 0.
 An access to an unmapped address ends with ``apb_pslverr`` high and changes nothing.
+An access that the master holds through an APB reset after the slave has passed it to the core side also ends with ``apb_pslverr`` high (section "Resets").
 A write to a read-only register ends without ``apb_pslverr`` and changes nothing.
 
 .. list-table::
