@@ -53,6 +53,7 @@ The ECO set its floors from that run, and its setup repair and the strengthened 
      - 0.35%, 1.21%
 
 ``make handoff`` on this run's databases passed its check of the views, worst 0.45 ps at SS, 0.30 ps at TT and 0.39 ps at FF (``handoff_1_4.txt``).
+``make release`` on the same databases gave ``SIGNOFF PASS`` with ``--release`` for ``rdp_channel`` (29 checks) and ``rdp_top`` (30 checks), records compared (``release_7.txt``).
 Every own check passed except the utilization of ``signoff/pending``, so ``make signoff`` ended with exit 2 from the checks.
 The gating proof took the diffs of both reset repairs (``2dd9e6c`` and ``3c59836``) into its release 1.1 reference and passed at both levels.
 The mutation run of the top left the survivors of ``make_signoff_12``, 25, 96 and 103, at 96.7% of all mutants and 90% of the control draw.
